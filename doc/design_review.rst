@@ -1,0 +1,172 @@
+BALATON-EVR design review
+=========================
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below was shown with a failing case, and the plan was
+fixed before the RTL was written. A second review of the plan, done the same
+way, added the findings R2-1 to R2-4. The test or run in the last column is
+the one that shows the fix.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Width 5, zero trim, entries at 1000 and 1002 on one channel. The pin
+       is high from 1004 to 1008 when the second fire arrives at 1006, so the
+       pin shows one pulse and the log two
+     - serious
+     - The slice decides overlap at M+1 against the previous accepted pulse
+       with one idle cycle after it, and the record marks the channel as
+       suppressed for overlap
+     - Bench run ``test=overlap``: several widths and trims, every pin edge
+       checked against the log
+   * - DR-2
+     - Coarse 15, fine 20, vernier 50 gives code 6 with a carry, so the pulse
+       needs 16 cycles, and a 4-bit delay fires 145 ns early
+     - serious
+     - The delay line has 17 positions (0 to 16). The reaction time includes
+       the carry cycle
+     - Bench run ``test=carry``: coarse 15 with vernier plus fine trim of 64
+       and above, pin cycle exact
+   * - DR-3
+     - Coarse 15, permit falls at 1000, entry decided at 1001 with the
+       permit still seen high. The pulse leaves 17 cycles after the fall and
+       is logged as fired
+     - serious
+     - The output register checks the permit in the pulse's first cycle,
+       cuts the pulse and reports it. The orderer logs a cut record
+     - Bench run ``test=permit``: each permit dropped during the coarse
+       delay of pending pulses, pins and log compared
+   * - DR-4
+     - A PLL pull-in slips the elastic buffer by 2.2 words and the fill
+       settles at 6 or 10, moving every trigger by about 18 ns. A clk_rx
+       reset alone replays 11 stale words
+     - serious
+     - The depth D from link-up is kept. The buffer restarts to the same D
+       when the fill leaves D plus or minus one, on a lock drop and on a
+       clk_rx reset or link loss. The read side reads nothing while the
+       write side is in reset
+     - Bench run ``test=relock``: clk_evt slip, lock drop and clk_rx reset
+       mid-shot, event-to-window latency equal before and after
+   * - DR-5
+     - Both controllers pulse after one scan_en fall. A clk_rx pulse
+       launches the write pointer and clk_evt captures it at an unknown
+       phase
+     - serious
+     - test_domain selects the one domain that captures
+     - Controller unit bench in every test_domain setting, and the at-speed
+       pattern simulation on the final netlist
+   * - DR-6
+     - All slices fire in each of the last 10 window cycles. The last of 120
+       records is written about 110 cycles after the window, so an early
+       readback sees a rising count
+     - serious
+     - The shot closes only when the orderer reports its pipeline and queues
+       empty, and readback follows the closed state
+     - Bench run ``test=last_burst``: a full burst in the last cycles and an
+       immediate readback
+   * - DR-7
+     - 0.80 mm2 of cells at 55% gives a core of about 2719 by 2175 um, and
+       the first drawing needed 2766 um of width before halos
+     - serious
+     - Utilization is cell area over the placeable core. The outline comes
+       from the measured area, and the floorplan adds up at that outline
+     - The floorplan check on the trial placement and the trial global
+       route's congestion map
+   * - DR-8
+     - Controller 1.4 to 1.6 ns, local tree 1.7 to 2.4 ns and trunk 2.05 ns
+       make about 5.2 ns of clk_evt insertion against 4.5 ns
+     - serious
+     - One gate and one OR in the controller, a scripted trunk and one
+       local buffer level
+     - The trunk-only clock run on the trial floorplan, then the insertion
+       and skew script on every routed layout
+   * - DR-9
+     - SRAMs flush with the west edge put ring write ports on the boundary,
+       and the rotated log SRAMs flush east put 40 pins on the edge
+     - serious
+     - No SRAM pin faces a die edge or the keep-out without a channel of at
+       least 20 um, and each orientation faces both ports to their logic
+     - The floorplan check's macro rules and the trial global route
+   * - DR-10
+     - At R90 the SRAM's met4 supply strips run parallel to met5, so a
+       stock strap lands on a strip only by chance
+     - serious
+     - Each rotated SRAM gets a macro grid with a met5 strap centred on each
+       supply strip
+     - The grid check of the early and the full sign-off runs
+   * - DR-11
+     - In shift the scan port registers sit on three trees at about 4.5,
+       2.5 and 1.4 ns, against 1 ns about the mean
+     - serious
+     - Delay cells on the scan_clk branches into the clk_rx and clk_ring
+       trees bring them to the clk_evt arrival
+     - The clocks check of the full sign-off in shift mode
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The only late entry has offset 2^18 - 1 and coarse trim 15. The
+       orderer is empty one cycle later while the entry sits in the fire
+       register, and the pulse reaches the pin only at M+19 or M+20. A permit
+       falling at M+12 cuts it after the shot has closed, so the log shows a
+       trigger that never left
+     - serious
+     - The shot stays open for a drain of 32 cycles after the window, which
+       covers the decision, the longest channel delay and the cut report, and
+       only then waits for the orderer to be empty
+     - Bench run ``test=last_burst``: the late entry with coarse 15 and the
+       permit falling at M+12, cut record in the log before closed
+   * - R2-2
+     - The capture window followed the synchronized fall of scan_en after
+       two cycles, while a scan_en branch of 25 ns meets every constraint. Its
+       flops can still shift when the launch edge arrives
+     - serious
+     - The controller waits 8 fast cycles (72.7 ns) after the synchronized
+       fall before the two pulses, and scan_en is timed in shift mode to
+       every flop and clock-gate test pin within 30 ns
+     - Controller unit bench (the wait is measured) and the shift-mode
+       timing of scan_en
+   * - R2-3
+     - Twelve slices fire a mask-FF entry in one cycle, all channels on one
+       class at coarse 15, and the permit falls: 96 pulses are cut, but the
+       orderer takes one record per slice and cycle, so cut reports are lost
+       while the log says the triggers fired
+     - serious
+     - Cuts of one slice in one cycle merge into one record with a channel
+       mask, and cut records have their own orderer input and a queue of 128
+       records, above the 96 that one burst can cause
+     - Bench run ``test=permit``: the 96-cut burst with one trim and with
+       eight different trims
+   * - R2-4
+     - A ring reset during a write clears the held address and data bit by
+       bit while clk_evt still sees the request, so another channel's
+       configuration can be written
+     - serious
+     - The handshake's address, data and command registers have no reset
+       and reload only when the handshake is idle. The acknowledge
+       synchronizer on the ring side has no reset, and ring_rst_n lasts at
+       least 4 clk_ring cycles
+     - Bench run ``test=resets``: a ring reset while a write is in
+       clk_evt, every CHAN read back afterwards

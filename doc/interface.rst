@@ -1,0 +1,289 @@
+BALATON-EVR interface
+=====================
+
+This is what is seen at the ports and in the registers of BALATON-EVR, with
+``SLICES`` = 12. The behaviour behind it is in *BALATON-EVR specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Function
+   * - clk_rx
+     - in
+     - west
+     -
+     -
+     - Recovered clock, 110 MHz
+   * - rx_data[15:0], rx_k[1:0]
+     - in
+     - west
+     - clk_rx
+     - input 4.0 ns
+     - Decoded SerDes word and its K flags
+   * - rx_rst_n
+     - in
+     - south
+     - async
+     - max delay 9.09 ns
+     - clk_rx domain reset, active low
+   * - clk_evt
+     - in
+     - south, beside the keep-out
+     -
+     -
+     - Event clock from the jitter-cleaning PLL, 110 MHz
+   * - evt_rst_n
+     - in
+     - south
+     - async
+     - max delay 9.09 ns
+     - clk_evt domain reset, active low
+   * - evt_pll_locked
+     - in
+     - south, beside clk_evt
+     - async
+     - max delay 9.09 ns
+     - PLL lock status
+   * - clk_ring
+     - in
+     - south
+     -
+     -
+     - Ring clock, 25 MHz
+   * - ring_rst_n
+     - in
+     - south
+     - async
+     - max delay 9.09 ns
+     - clk_ring domain reset, active low
+   * - ring_in_data[7:0], ring_in_valid
+     - in
+     - south
+     - clk_ring
+     - input 16 ns
+     - Ring frames in
+   * - ring_out_data[7:0], ring_out_valid
+     - out
+     - south
+     - clk_ring
+     - output 18 ns
+     - Ring frames out
+   * - ilk_permit[7:0]
+     - in
+     - south
+     - async
+     - max delay 9.09 ns
+     - Machine-protection permits, high = permitted
+   * - trig_pulse[95:0]
+     - out
+     - north
+     - clk_evt
+     - output 4.5 ns
+     - Trigger pulses, channel c on bit c
+   * - trig_code[575:0]
+     - out
+     - north
+     - clk_evt
+     - output 4.5 ns
+     - Delay-line codes, channel c on bits 6c+5 to 6c
+   * - scan_clk
+     - in
+     - south
+     -
+     -
+     - Test clock, 20 MHz
+   * - scan_en
+     - in
+     - south
+     - scan_clk
+     - input 20 ns
+     - Shift enable
+   * - test_mode, test_domain[1:0]
+     - in
+     - south
+     - static
+     -
+     - Test mode and the capturing domain
+   * - scan_in[15:0], scan_out[15:0]
+     - in, out
+     - south
+     - scan_clk
+     - 20 ns
+     - Scan chains
+
+The north pins are in channel order from the west end, and the seven pins of
+one channel lie together. Inputs are taken as driven by a
+sky130_fd_sc_hd__buf_2 and outputs as loaded with 20 fF. Budgets count from
+the mean clock arrival at the registers.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Fields not listed read 0.
+Counters saturate. ARM clears the counters marked "shot", evt_rst_n clears
+everything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - [31:16] 16'hBA1A, [15:8] SLICES, [7:0] 8'h01
+   * - 0x0001
+     - CTRL
+     - WO
+     - [0] ARM, [1] DISARM. Reads 0
+   * - 0x0002
+     - STATUS
+     - RO
+     - [1:0] state (0 idle, 1 armed, 2 open, 3 closed), [2] link up,
+       [3] elastic buffer running, [4] log full, [5] announced,
+       [6] orderer empty
+   * - 0x0003
+     - SHOT
+     - RO
+     - [15:0] shot number, [23:16] start code
+   * - 0x0004
+     - LOG_COUNT
+     - RO, shot
+     - [10:0] records in the log
+   * - 0x0005
+     - LOG_DROP
+     - RO, shot
+     - [15:0] fired records dropped, [31:16] cut records dropped
+   * - 0x0006
+     - LOG_BUSY
+     - RO, shot
+     - Cycles with a record waiting and the log not full
+   * - 0x0007
+     - ORDER_ERR
+     - RO, shot
+     - [15:0] entries skipped for a non-rising offset, [16+s] slice s had one
+   * - 0x0008
+     - EB_CFG
+     - RW
+     - [3:0] fill D, 4 to 12, reset 8. Other values are refused
+   * - 0x0009
+     - EB_STATUS
+     - RO
+     - [15:0] restarts after running, [20:16] fill seen by the read side
+   * - 0x000A
+     - LINK_STATUS
+     - RO
+     - [15:0] message errors, [31:16] comma losses
+   * - 0x000B
+     - TS_START_LO
+     - RO
+     - Timestamp of the first window cycle, [31:0]
+   * - 0x000C
+     - TS_START_HI
+     - RO
+     - [15:0] timestamp bits 47 to 32
+   * - 0x000D
+     - PERMIT
+     - RO
+     - [7:0] synchronized permits
+   * - 0x000E
+     - ACCESS_ERR
+     - RO
+     - [15:0] refused accesses
+   * - 0x0100 + c
+     - CHAN c
+     - RW
+     - [7:0] width, [11:8] coarse trim, [17:12] fine trim, [20:18] class,
+       [21] enable. Reset 0
+   * - 0x1000 + 0x200 s + i
+     - ENTRY s, i
+     - RW
+     - Entry i of slice s: [17:0] offset, [23:18] vernier, [31:24] mask
+   * - 0x4000 + 2 i
+     - LOG_LO i
+     - RO
+     - Bits 31 to 0 of log record i
+   * - 0x4001 + 2 i
+     - LOG_HI i
+     - RO
+     - Bits 63 to 32 of log record i
+
+A write to a read-only register, an address that is not listed, and an access
+that the table below refuses all answer with the error bit and read data 0,
+change nothing and count in ACCESS_ERR.
+
+Ring frames
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Request
+     - Response
+   * - 0
+     - Hop count, 0 for this node
+     - 0
+   * - 1
+     - 8'h01 write, 8'h02 read
+     - Command with bit 7 set, bit 6 set if refused
+   * - 2, 3
+     - Address[15:8], address[7:0]
+     - Unchanged
+   * - 4 to 7
+     - Write data, high byte first
+     - Read data, or the write data
+
+A frame for another node leaves one clk_ring cycle after it arrived, with the
+hop count less one. A response frame passes unchanged.
+
+Access rules
+------------
+
+Where two requests meet on one register or SRAM, the outcome is fixed as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Ring write or read of ENTRY while armed or open
+     - Refused. The slice owns its SRAM's ports for the prefetch
+   * - Ring read of LOG while not closed
+     - Refused. The orderer may still write the log
+   * - Ring write of CHAN while open (pulses can be pending)
+     - Refused, the channel keeps its configuration. In idle, armed and closed
+       no pulse is pending, so the write takes effect at once
+   * - Two fires on one channel inside one pulse
+     - The later one is suppressed for overlap and logged so
+   * - An entry whose offset does not rise
+     - Skipped without firing, counted in ORDER_ERR
+   * - A record for a full log
+     - Dropped and counted in LOG_DROP by kind. LOG_COUNT stays at 512
+   * - A record for a full fired or cut queue
+     - Dropped and counted in LOG_DROP by kind
+   * - A cut and a fired record waiting at the writer in one cycle
+     - The cut record is written first
+   * - Several slices firing in one cycle
+     - Logged in order of vernier, then slice
+   * - ARM in armed or open, DISARM outside armed
+     - Refused
+   * - A shot-window message outside armed
+     - No effect
+   * - A frame arriving while the node executes or responds
+     - Dropped, no response
+   * - Any access while clk_evt is in reset
+     - Refused
+   * - A write to EB_CFG while the buffer runs
+     - Taken at the next restart

@@ -1,0 +1,512 @@
+BALATON-EVR specification
+=========================
+
+BALATON-EVR is the trigger engine of the facility timing chip. It receives the
+decoded fiber timing stream, opens a shot window on an event from that stream,
+and during the window fires up to 96 trigger channels at cycle offsets that
+software has loaded into time-sorted queues. Every fired queue entry, every
+suppressed trigger and every pulse cut at the output is written into a 64-bit
+shot log that software reads back after the shot.
+
+The block is built flat in sky130hd at 110 MHz (ss_100C_1v60), with ``SLICES``
+queue slices of eight channels each. ``SLICES`` is 12 (the plan allows 7 to
+13). It holds ``SLICES + 2`` SRAMs of type sky130_sram_2kbyte_1rw1r_32x512_8.
+The ports and the register map are given in *BALATON-EVR interface*, and the
+review findings in *BALATON-EVR design review*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - Stream decoder
+     - clk_rx
+     - Registers each word, finds the comma, declares link-up, extracts event
+       codes and frames timestamp and shot-window messages with their CRC-16
+   * - Elastic buffer
+     - clk_rx to clk_evt
+     - 16-word FIFO with Gray pointers, run at a fixed fill D
+   * - Timebase
+     - clk_evt
+     - Timestamp, shot state, window count and the window-start pulse
+   * - Queue slice (x SLICES)
+     - clk_evt
+     - One SRAM of entries, prefetch, head compare, the configuration of its
+       eight channels and the decision for each channel
+   * - Trigger channel (x 8 SLICES)
+     - clk_evt
+     - Fine and coarse trim, width counter, output permit check, pins
+   * - Interlock gate
+     - clk_evt
+     - Synchronizes the eight permits and distributes them
+   * - Event orderer
+     - clk_evt
+     - Sorts each cycle's fired entries, queues them with the cut reports and
+       writes one record per cycle into the two log SRAMs
+   * - Register ring node
+     - clk_ring
+     - Ring frames in and out, register accesses handed to clk_evt
+   * - Register file
+     - clk_evt
+     - Configuration, status, counters and the readback path
+   * - Clock controllers
+     - clk_rx, clk_evt
+     - Functional clock, scan shift clock and the two at-speed capture pulses
+
+Normal operation
+----------------
+
+A shot goes through four states, which the timebase keeps and STATUS shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - What is allowed
+   * - idle
+     - After evt_rst_n, or by DISARM from armed
+     - Queue and channel writes, no log readback
+   * - armed
+     - ARM written in idle or closed
+     - Channel writes. The slices prefetch their first entries, and the shot
+       waits for a shot-window message and then its start event
+   * - open
+     - The start event arrives while armed and announced
+     - Nothing that the window reads can be written. Lasts the 2^18 window
+       cycles and the drain that follows
+   * - closed
+     - The drain has ended and the orderer is empty
+     - Log readback, queue and channel writes, ARM for the next shot
+
+Between shots, software writes the entries of each slice and the channel
+configuration over the ring, then writes ARM. ARM clears the log and the shot
+counters. A shot-window message from the stream then announces the shot number
+and the start event code, and the next event word with that code opens the
+window. After the window, the drain and the last log write, the shot is closed
+and the log can be read.
+
+Fiber stream
+------------
+
+The SerDes delivers one 16-bit word per clk_rx cycle with two K flags. The low
+byte is ``rx_data[7:0]`` with ``rx_k[0]`` and the high byte is
+``rx_data[15:8]`` with ``rx_k[1]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - rx_k
+     - rx_data
+     - Meaning
+   * - Comma
+     - x1
+     - low byte 8'hBC (K28.5)
+     - Alignment and idle. Skipped everywhere, also inside a message
+   * - Message start
+     - 01
+     - low byte 8'h5C (K28.2), high byte the message type
+     - Starts a message
+   * - Data word
+     - 00
+     - low byte event code, high byte distributed bus
+     - Outside a message: an event if the code is not 0. Inside: payload
+   * - Other K word
+     - any other
+     - any
+     - Aborts a message in progress (counted as a message error)
+
+The high byte of a data word outside a message is not used. The link is up
+after four commas in which no gap between two commas is longer than 255 words.
+It goes down when 256 consecutive words hold no comma. Each fall of the link
+is counted as a comma loss. While the link is down, nothing is decoded.
+
+Two message types are defined. Each is its start word, its payload words and
+one CRC word. The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value
+0xFFFF, no reflection, no final XOR) over the type byte and then the payload
+bytes, high byte of each word first. The CRC word carries the CRC value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Payload words
+     - Action when the CRC matches
+   * - 8'h01 timestamp
+     - ts[47:32], ts[31:16], ts[15:0]
+     - The timestamp is set so that it equals ts in the cycle in which the CRC
+       word reaches the timebase
+   * - 8'h02 shot window
+     - shot number[15:0], {8'h00, start code}
+     - In armed: the shot number and start code are stored and the shot is
+       announced. In other states the message has no effect
+
+A message with a wrong CRC, an unknown type or an abort has no effect and is
+counted as a message error. For example, the word sequence
+``{01,5C02} {00,0007} {00,0021} {00,crc}`` announces shot 7 with start code
+8'h21, where crc is the CRC over the bytes 02 00 07 00 21.
+
+A start event with code 0 cannot exist, because code 0 means no event.
+
+Elastic buffer
+--------------
+
+Every decoded word crosses into clk_evt through a 16-word FIFO with Gray-coded
+pointers, so every word, commas included, takes the same time through it. The
+read side starts when the write side is running, the link is up and
+evt_pll_locked is high (after a two-flop synchronizer). It waits until it sees
+a fill of D words and then reads one word every cycle. D comes from EB_CFG
+(default 8) and is taken when the buffer starts.
+
+The buffer is flushed and restarted, which again waits for a fill of D, when:
+
+* the fill seen by the read side leaves D - 1 to D + 1,
+* evt_pll_locked falls (it restarts once the input is high again),
+* the write side stops because clk_rx is reset or the link goes down.
+
+Each restart after running is counted in EB_STATUS. The read side reads
+nothing while the write side is in reset. The words of a flush are lost, so an
+event that falls into a restart is lost too.
+
+The event-to-window latency, from the start event word at the pins to the
+first window cycle, is therefore D plus a fixed number of cycles, plus the
+fraction that the clock phase adds. A relock at the same phase, a whole-cycle
+slip of clk_evt or a reset of clk_rx leaves it unchanged.
+
+Timebase
+--------
+
+The timestamp is a 48-bit count of clk_evt cycles. It is 0 in the cycle after
+the second rising edge of clk_evt that follows the release of evt_rst_n, and
+adds one at each edge after that, so it is n - 2 in the cycle after the n-th
+edge. A timestamp message sets it as described above.
+
+The window count is 0 in the first window cycle W0 and adds one per cycle.
+The window is open while the count is below 2^18. TS_START holds the timestamp
+of W0. A start event word that follows the CRC word of a timestamp message by
+n words gives TS_START = ts + n, because both words take the same path.
+
+The window's last match cycle is 2^18 - 1. The shot then stays open for a
+drain of 32 more cycles, until the window count reaches 2^18 + 32, and enters
+closed in the first cycle after that in which the orderer reports its pipeline
+and both queues empty. The drain covers the latest possible pin cycle of a
+window entry (2^18 - 1 + 20), its cut report and its path into the orderer,
+so every record of the window is in the orderer before its empty flag is
+read. Log readback therefore always sees the final log.
+
+Queue slices
+------------
+
+Slice s owns channels 8s to 8s + 7 and one SRAM of up to 512 entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [17:0]
+     - Offset, the window count at which the entry fires
+   * - [23:18]
+     - Vernier, the 6-bit fine delay code
+   * - [31:24]
+     - Channel mask, bit k for channel 8s + k
+
+On ARM the slice starts at entry 0 and keeps a prefetch queue of three
+entries, with one SRAM read in every cycle. The list ends at the first entry
+whose mask is 0, or after entry 511. Offsets must rise strictly. An entry
+whose offset is not above the previous accepted entry's offset is skipped
+without firing and counted in ORDER_ERR, with a sticky flag for its slice, and
+the slice goes on with the next entry.
+
+The match cycle M is the cycle in which the slice's own copy of the window
+count equals the head entry's offset while the window is open. A slice can
+fire in every cycle. The slices, the timebase and the orderer start their
+window counts from one window-start pulse through the same number of
+registers, so they agree in every cycle.
+
+Decision and trigger channels
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - M
+     - Head compare true, the fire register loads at the end of M
+   * - M+1
+     - Decision for each channel in the mask
+   * - M+2
+     - Channel input register in the channel band
+   * - M+3
+     - Coarse delay. At zero delay the pulse goes straight to the output
+       register
+   * - M+4+d
+     - The pulse and its code are at the pins
+
+Each channel has one configuration register, in its slice: width w (8 bits),
+coarse trim (4 bits), fine trim f (6 bits), interlock class (3 bits) and
+enable. The fine trim is added to the entry's vernier v modulo 64, and the
+carry adds one cycle, so the code is (v + f) mod 64 and the delay is
+d = coarse + carry, from 0 to 16. The pin is high for w cycles from cycle
+P = M + 4 + d, with the code on the channel's trig_code pins in the same
+cycles. A width of 0 acts as 1. Between pulses the code pins are 0.
+
+The latency from the match cycle to the pin is 4 cycles at zero trim (36.4 ns)
+and is the same on every channel, because every channel has the same
+registers.
+
+At M+1 the slice decides each channel whose mask bit is set, in this order:
+
+#. a disabled channel ignores the entry, and the record shows nothing for it,
+#. if the permit of the channel's class is low, the trigger is suppressed for
+   the permit,
+#. if P is earlier than P' + w' + 1, where P' and w' belong to the channel's
+   previous accepted pulse, the trigger is suppressed for overlap (one idle
+   cycle must separate two pulses),
+#. otherwise it fires, and becomes the channel's previous accepted pulse.
+
+A pulse that is later cut at the output still counts as accepted, because the
+decision cannot know about the cut. For example, with width 5 and zero trim,
+entries at offsets 1000 and 1002 on one channel give a pulse from 1004 to
+1008, and the second entry is suppressed for overlap. At offset 1006 it fires
+at 1010.
+
+The output register checks the class's permit again when it loads the first
+cycle of a pulse. If the permit is low there, the pulse is cut: the pin stays
+low for the whole pulse and the cut is reported to the orderer. A pulse that
+has started always completes its width.
+
+Interlock gate
+--------------
+
+Each ilk_permit bit passes through a two-flop synchronizer placed at the
+channel band. The output checks use the synchronizer's second stage, and the
+decisions use it one register later. A permit change that meets the setup time
+of clk_evt edge e is seen by the output check at edge e + 2 and by the
+decision at edge e + 3. The reaction time, from a permit falling at its pin to
+the last pulse that can still start, is therefore the synchronizer depth plus
+one cycle: at most 3 cycles (27.3 ns). A pulse decided before the fall reaches
+the output check is cut, which the bench checks against the log.
+
+Event orderer and shot log
+--------------------------
+
+Each cycle, every slice that fired in M hands the orderer one record at M+2
+with its vernier and its three channel masks. The orderer sorts the records of
+one cycle by vernier and then by slice, both ascending, and appends them in
+that order to the fired queue, which holds at least 128 records. It stamps
+the offset from its own window count. Cut reports from the channel band are
+merged per slice and cycle into one cut record with an 8-bit channel mask and
+go into a separate cut queue of at least 128 records. One permit fall with
+every slice carrying one burst at eight different trims causes at most
+8 x SLICES = 96 cut records, so the cut queue holds them all.
+
+A log writer takes one record per cycle, from the cut queue when it is not
+empty and otherwise from the fired queue, and writes it into the two log SRAMs
+at the address given by the record count. Within each kind the log is in the
+order above. The interleaving between the kinds depends on arrival and is not
+specified. The log holds 512 records.
+
+A record is dropped and counted in LOG_DROP, by kind, when its queue is full
+(the records of a cycle that do not fit are the last ones in sort order), or
+when it reaches a full log. LOG_BUSY counts the cycles in which a record
+waits at the writer and the log is not full, so LOG_COUNT / LOG_BUSY is the
+log rate (1.0 by design).
+
+Fired record, bit 63 = 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [62:59]
+     - Slice
+   * - [58:41]
+     - Offset (the match cycle's window count)
+   * - [40:35]
+     - Vernier
+   * - [34:27]
+     - Fired channels
+   * - [26:19]
+     - Channels suppressed for the permit
+   * - [18:11]
+     - Channels suppressed for overlap
+   * - [10:0]
+     - Shot number, low 11 bits
+
+Cut record, bit 63 = 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [62:59]
+     - Slice
+   * - [58:40]
+     - Window count of the cycle P in which the pulse would have started
+       (19 bits, since P can lie up to 20 cycles past the window)
+   * - [39:32]
+     - Cut channels
+   * - [31:11]
+     - 0
+   * - [10:0]
+     - Shot number, low 11 bits
+
+The orderer reports empty when its sorting pipeline, both queues and the
+writer hold nothing.
+
+Register ring and handshake
+---------------------------
+
+The ring carries 8-byte frames on ring_in_data with ring_in_valid high in
+consecutive clk_ring cycles: hop count, command, address[15:8], address[7:0],
+data[31:24], data[23:16], data[15:8] and data[7:0]. The command is 8'h01 for
+a write and 8'h02 for a read. Bit 7 of the command marks a response and bit 6
+an error.
+
+A frame with the response bit set, or a hop count other than 0, is forwarded
+one clk_ring cycle later, with the hop count decreased by one if it was not a
+response. A frame with hop count 0 is for this node. The node executes it and
+then sends the response frame, with the response bit set, the error bit for a
+refused access and the read data (or the written data) in the data bytes. The
+ring master keeps one frame in flight. A frame that arrives while the node
+executes or responds is dropped, and so is an own frame with a gap in it.
+
+The node hands each access to clk_evt over a four-phase request and
+acknowledge handshake. The address, data and command registers on the
+clk_ring side have no reset and are loaded only while the request is low and
+the synchronized acknowledge is low, so they are stable whenever clk_evt can
+see a request. The clk_evt side performs one access for each rising request,
+holds the read data stable while its acknowledge is high, and takes a request
+only after it has seen the request low once since its own reset. The ring
+side captures the read data when the synchronized acknowledge is high. The
+acknowledge synchronizer on the clk_ring side has no reset, so after a ring
+reset it still shows whether clk_evt is finishing an old access.
+
+The outcome of each access that meets another user of its register or SRAM
+is given in *BALATON-EVR interface*, section Access rules.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop reset synchronizer. In test mode the synchronizer is bypassed so that
+the reset pin acts directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Effect on the other domains
+     - Minimum length
+   * - rx_rst_n
+     - Decoder, link state, the buffer's write side
+     - The read side stops at once (it sees the write side's running flag
+       fall) and restarts after link-up at the same D, so latency is kept
+     - 4 clk_rx cycles
+   * - evt_rst_n
+     - Timebase (to idle), slices, channels, orderer, register file, the
+       buffer's read side, the clk_evt side of the handshake
+     - The ring node answers every access with an error while it sees clk_evt
+       in reset, and aborts an access in progress with an error. Pins go low
+     - 16 clk_evt cycles
+   * - ring_rst_n
+     - Ring node state (not the handshake's address and data registers)
+     - An access already seen by clk_evt completes with the held address and
+       data, or was never seen. No frame is taken until the handshake is idle
+     - 4 clk_ring cycles
+
+The lengths follow from what each reset must clear. clk_evt must stay in
+reset long enough for the ring node's synchronizer to see it (3 clk_ring
+cycles, 120 ns, is 14 clk_evt cycles, rounded up to 16). A ring reset of 160 ns
+covers an access in flight on the clk_evt side, which needs at most 2 cycles
+of synchronizer, 2 of access and 2 more to see the request fall, about 55 ns,
+plus 2 clk_ring cycles for the acknowledge to come back. A rx reset of 4
+cycles is longer than the two cycles that the read side's synchronizer needs.
+
+No port accepts a transfer while the logic behind it is in reset. The SRAM
+contents survive every reset.
+
+Test modes and clock controllers
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks at the flops
+   * - func
+     - 0
+     - 0
+     - clk_rx, clk_evt, clk_ring
+   * - shift
+     - 1
+     - 1
+     - scan_clk everywhere
+   * - capture
+     - 1
+     - 0
+     - test_domain 1: two clk_rx pulses. 2: two clk_evt pulses. 0: one
+       scan_clk pulse to the ring node. scan_clk stays low at 1 and 2
+
+Each fast domain has a controller with one library clock gate on its fast
+clock and one on scan_clk, and an OR of the two gated clocks. The ring domain
+has the same mux without the pulse logic. The fast gate is enabled in
+functional mode and during the capture window. Its own flops run on the fast
+clock, are not scanned and are held clear while scan_en is high.
+
+The capture window follows the fall of scan_en, synchronized by two flops in
+the fast domain. The controller then waits 8 fast cycles (72.7 ns) and passes
+exactly two pulses, launch and capture, only when test_domain selects it.
+scan_en is timed in shift mode to every flop and clock-gate test pin within
+30 ns of its port, so it has settled everywhere before the launch pulse.
+test_mode and test_domain are static.
+
+Paths between domains are not captured at speed, because in one capture only
+one domain receives a clock.
+
+Scan uses 16 chains: chain 0 in clk_rx, chain 1 in clk_ring and chains 2 to 15
+in clk_evt. No chain crosses a domain or ends on a synchronizer's first stage.
+
+Floorplan and clocking
+----------------------
+
+The floorplan follows the data flow from the SRAMs north to the trigger pins.
+The 12 slice SRAMs stand in three columns of four at R0, slice s in column
+s / 4 and row s mod 4, with their control logic above each SRAM next to its
+port 1. The two log SRAMs are rotated and stacked in an east column above the
+PLL keep-out, with the orderer between them and the slice columns. The
+channel band runs along the north edge under the trigger pins, in channel
+order. The south band holds the timebase, interlock gate, register file and
+ring node, and the decoder sits in the south-west corner by the rx pins.
+
+Utilization is standard-cell area over the placeable core, which is the core
+less the SRAMs with 10 um halos and less the keep-out. The outline is the one
+that puts the measured cell area, with scan flops, at 55%, at 1.25 to 1. The
+keep-out is one sixth of each side in the south-east corner and holds no
+cells, no routing and no grid.
+
+clk_evt enters on the south edge beside the keep-out. Its insertion budget of
+4.5 ns is split into 1.0 ns for the controller, 2.0 ns for a scripted trunk
+and 1.1 ns for the local tree. The channel band gets its own balanced branch,
+so its output registers lie within 0.3 ns of their mean arrival.
+
+Verification
+------------
+
+The reference model follows this document cycle by cycle from the match
+cycle onward. The testbench drives the stream, the ring and the permits,
+predicts every pin and every log record from the model, and checks each pulse
+edge against the log. Its runs are listed in *BALATON-EVR design review*
+beside the findings they cover.
