@@ -1,0 +1,18 @@
+# Tools of the flow and their command lines
+#
+# Synthesis is gatesyn, place and route is laypnr (taking OpenROAD's
+# commands), simulation is Poppy and equivalence is eqcheck.
+
+SYNTH_EXE := gatesyn
+PNR_EXE   := /usr/local/bin/laypnr
+SIM_EXE   := poppy
+EQUIV_EXE := eqcheck
+
+# Synthesis script, settings passed in the environment
+SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
+
+# One of our own layout scripts: $(call PNR_RUN,script)
+PNR_RUN = $(PNR_EXE) -threads $(THREADS) -no_splash -exit $(1)
+
+# The stock flow runs every stage in the place and route tool
+export OPENROAD_EXE := $(PNR_EXE)
