@@ -2,7 +2,7 @@ BALATON-EVR interface
 =====================
 
 This is what is seen at the ports and in the registers of BALATON-EVR, with
-``SLICES`` = 12. The behaviour behind it is in *BALATON-EVR specification*.
+``SLICES`` = 9. The behaviour behind it is in *BALATON-EVR specification*.
 
 Ports
 -----
@@ -82,13 +82,13 @@ Ports
      - async
      - max delay 9.09 ns
      - Machine-protection permits, high = permitted
-   * - trig_pulse[95:0]
+   * - trig_pulse[71:0]
      - out
      - north
      - clk_evt
      - output 4.5 ns
      - Trigger pulses, channel c on bit c
-   * - trig_code[575:0]
+   * - trig_code[431:0]
      - out
      - north
      - clk_evt

@@ -3,14 +3,18 @@ BALATON-EVR specification
 
 BALATON-EVR is the trigger engine of the facility timing chip. It receives the
 decoded fiber timing stream, opens a shot window on an event from that stream,
-and during the window fires up to 96 trigger channels at cycle offsets that
+and during the window fires up to 72 trigger channels at cycle offsets that
 software has loaded into time-sorted queues. Every fired queue entry, every
 suppressed trigger and every pulse cut at the output is written into a 64-bit
 shot log that software reads back after the shot.
 
 The block is built flat in sky130hd at 110 MHz (ss_100C_1v60), with ``SLICES``
-queue slices of eight channels each. ``SLICES`` is 12 (the plan allows 7 to
-13). It holds ``SLICES + 2`` SRAMs of type sky130_sram_2kbyte_1rw1r_32x512_8.
+queue slices of eight channels each. The plan allows 7 to 13 slices and
+planned 12. The first synthesis gave 93,400 cells at 12 slices and about
+6,060 cells a slice, so ``SLICES`` is 9, which comes nearest the planned
+76,000 cells (75,200, see the run record of the slice count). The block then
+has 72 channels and holds ``SLICES + 2`` = 11 SRAMs of type
+sky130_sram_2kbyte_1rw1r_32x512_8.
 The ports and the register map are given in *BALATON-EVR interface*, and the
 review findings in *BALATON-EVR design review*.
 
@@ -147,7 +151,11 @@ bytes, high byte of each word first. The CRC word carries the CRC value.
        announced. In other states the message has no effect
 
 A message with a wrong CRC, an unknown type or an abort has no effect and is
-counted as a message error. For example, the word sequence
+counted as a message error. The length of an unknown type is not known, so
+the words after its start word are decoded as if outside a message. A
+message start inside a message counts one error for the old message and
+begins the new one. A message cut short by a loss of the link is dropped
+without an error, since the loss is counted already. For example, the word sequence
 ``{01,5C02} {00,0007} {00,0021} {00,crc}`` announces shot 7 with start code
 8'h21, where crc is the CRC over the bytes 02 00 07 00 21.
 
@@ -221,7 +229,11 @@ entries, with one SRAM read in every cycle. The list ends at the first entry
 whose mask is 0, or after entry 511. Offsets must rise strictly. An entry
 whose offset is not above the previous accepted entry's offset is skipped
 without firing and counted in ORDER_ERR, with a sticky flag for its slice, and
-the slice goes on with the next entry.
+the slice goes on with the next entry. Each skipped entry costs one read
+cycle, so an entry that follows skipped ones closely can be fetched after its
+offset has passed. Such a late entry is skipped and counted in the same way.
+For example, entries at 100 to 105, three non-rising entries and then 106 to
+109 and 200 fire seven entries and count seven errors.
 
 The match cycle M is the cycle in which the slice's own copy of the window
 count equals the head entry's offset while the window is open. A slice can
@@ -305,7 +317,8 @@ the offset from its own window count. Cut reports from the channel band are
 merged per slice and cycle into one cut record with an 8-bit channel mask and
 go into a separate cut queue of at least 128 records. One permit fall with
 every slice carrying one burst at eight different trims causes at most
-8 x SLICES = 96 cut records, so the cut queue holds them all.
+8 x SLICES = 72 cut records (96 at the plan's 12 slices), so the cut queue
+holds them all.
 
 A log writer takes one record per cycle, from the cut queue when it is not
 empty and otherwise from the fired queue, and writes it into the two log SRAMs
@@ -373,7 +386,11 @@ a write and 8'h02 for a read. Bit 7 of the command marks a response and bit 6
 an error.
 
 A frame with the response bit set, or a hop count other than 0, is forwarded
-one clk_ring cycle later, with the hop count decreased by one if it was not a
+one clk_ring cycle later. A hop count of 0 is decided in the cycle in which
+that byte would leave, from the command byte then arriving, and ring_out_valid
+stays low if the frame is this node's own request. This is the one path from
+ring_in to ring_out that is not registered, and it has the 6 ns that the ring
+budgets leave. Forwarded frames leave with the hop count decreased by one if it was not a
 response. A frame with hop count 0 is for this node. The node executes it and
 then sends the response frame, with the response bit set, the error bit for a
 refused access and the read data (or the written data) in the data bytes. The
@@ -427,14 +444,19 @@ the reset pin acts directly.
 
 The lengths follow from what each reset must clear. clk_evt must stay in
 reset long enough for the ring node's synchronizer to see it (3 clk_ring
-cycles, 120 ns, is 14 clk_evt cycles, rounded up to 16). A ring reset of 160 ns
-covers an access in flight on the clk_evt side, which needs at most 2 cycles
-of synchronizer, 2 of access and 2 more to see the request fall, about 55 ns,
-plus 2 clk_ring cycles for the acknowledge to come back. A rx reset of 4
-cycles is longer than the two cycles that the read side's synchronizer needs.
+cycles, 120 ns, is 14 clk_evt cycles, rounded up to 16). An access in flight
+on the clk_evt side needs up to 2 cycles of synchronizer and 8 of access
+before its acknowledge, about 90 ns, which is longer than a short ring reset.
+So after a ring reset the node takes no frame until its synchronized
+acknowledge has been low for 3 clk_ring cycles in a row, and the 4 cycles of
+ring_rst_n only have to clear the node's own pipeline. A rx reset of 4 cycles
+is longer than the two cycles that the read side's synchronizer needs.
 
 No port accepts a transfer while the logic behind it is in reset. The SRAM
-contents survive every reset.
+contents survive every reset. Storage that is always written before it is
+read has no reset: the entries of the orderer's queues and of the elastic
+buffer, and the registers that capture SRAM read data. Their pointers and
+valid flags are reset.
 
 Test modes and clock controllers
 --------------------------------
@@ -483,8 +505,8 @@ Floorplan and clocking
 ----------------------
 
 The floorplan follows the data flow from the SRAMs north to the trigger pins.
-The 12 slice SRAMs stand in three columns of four at R0, slice s in column
-s / 4 and row s mod 4, with their control logic above each SRAM next to its
+The 9 slice SRAMs stand in three columns of three at R0, slice s in column
+s / 3 and row s mod 3, with their control logic above each SRAM next to its
 port 1. The two log SRAMs are rotated and stacked in an east column above the
 PLL keep-out, with the orderer between them and the slice columns. The
 channel band runs along the north edge under the trigger pins, in channel

@@ -1,0 +1,152 @@
+# balaton_evr: synthesis, layout flow and checks
+#
+# The tools are named in tools/tools.mk. Every stage writes to build/flow/
+# and keeps its database there, with a DEF beside it.
+
+include tools/tools.mk
+
+SHELL   := /bin/bash
+THREADS ?= 8
+BUILD   := build/flow
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC  ?= constraints/func.sdc
+SDC_FILES := $(wildcard $(dir $(FLOW_SDC))*.sdc $(dir $(FLOW_SDC))*.tcl)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SC_LIB_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
+STD_LIB_SLOW := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIB     := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF     := $(SRAM_DIR)/lef/$(SRAM).lef
+TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+
+ORFS_WORK := $(BUILD)/orfs
+RESULTS   := $(ORFS_WORK)/results/sky130hd/balaton_evr/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
+  FLOW_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS)
+
+.PHONY: all synth floorplan place grt cts_trunk check check_faults test clean FORCE
+all: grt cts_trunk check
+
+# Stage inputs
+# A stage reruns when the content of its inputs changes, never for a file
+# date alone: each has a hash file that is rewritten only when the hash moves,
+# and the stage's outputs depend on that file alone. The floorplan hashes the
+# netlist itself, and later stages the hash of the stage before.
+$(BUILD)/synth.hash:     HASHED = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk \
+                                  scripts/count_cells.tcl $(STD_LIB_SLOW) $(SRAM_LIB) $(TECH_LEF)
+$(BUILD)/floorplan.hash: HASHED = $(BUILD)/synth/balaton_evr.v $(SDC_FILES) flow/config.mk tools/tools.mk \
+                                  flow/floorplan.tcl flow/scan_twin.tcl flow/scan_swap.tcl flow/floorplan_rows.tcl flow/pdn.tcl \
+                                  flow/save_def.tcl $(SRAM_LIB) $(SRAM_LEF)
+$(BUILD)/place.hash:     HASHED = $(BUILD)/floorplan.hash flow/scan_stitch.tcl flow/pdn_check.tcl
+$(BUILD)/grt.hash:       HASHED = $(BUILD)/place.hash flow/trial_route.tcl scripts/layout_images.tcl
+$(BUILD)/cts_trunk.hash: HASHED = $(BUILD)/place.hash flow/cts_trunk.tcl
+
+# Order only: each hash is taken after the stage before has run
+$(BUILD)/floorplan.hash: $(BUILD)/synth/balaton_evr.v
+$(BUILD)/place.hash:     $(BUILD)/floorplan.def
+$(BUILD)/grt.hash:       $(BUILD)/place.def
+$(BUILD)/cts_trunk.hash: $(BUILD)/place.def
+
+$(BUILD)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(HASHED) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+# Synthesis
+synth: $(BUILD)/synth/balaton_evr.v
+
+$(BUILD)/synth/balaton_evr.v: $(BUILD)/synth.hash
+	@mkdir -p $(@D)
+	DESIGN_NAME=balaton_evr SYNTH_RESULTS=$(@D) SYNTH_THREADS=$(THREADS) \
+	SYNTH_STD_LIB=$(STD_LIB_SLOW) SYNTH_SRAM_LIB=$(SRAM_LIB) SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_DONT_USE="sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*" \
+	SYNTH_RTL_DIR=$(dir $(firstword $(RTL_FILES))) SYNTH_RTL_FILES="$(abspath $(RTL_FILES))" \
+	SYNTH_SDC=$(abspath $(FLOW_SDC)) SYNTH_SDC_INCLUDE=/opt/signoff \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	tclsh scripts/count_cells.tcl $@ > $(BUILD)/synth_cells.txt
+	@cat $(BUILD)/synth_cells.txt
+
+# Floorplan, scan swap, taps and power grid
+floorplan: $(BUILD)/floorplan.def
+
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.hash
+	@mkdir -p $(BUILD)/lib
+	sed '/max_transition *: *0.04 *;/d' $(SRAM_LIB) > $(BUILD)/lib/$(notdir $(SRAM_LIB))
+	echo "source $(abspath $(FLOW_SDC))" > $(BUILD)/flow.sdc
+	rm -rf $(ORFS_WORK)
+	$(ORFS) do-yosys do-1_synth do-floorplan > $(BUILD)/floorplan.log 2>&1 || { tail -30 $(BUILD)/floorplan.log; exit 1; }
+	grep "^Floorplan:\|^Scan:" $(BUILD)/floorplan.log
+	$(call save_stage,2_floorplan,floorplan)
+
+# Placement with the scan chains
+place: $(BUILD)/place.def
+
+$(BUILD)/place.def: $(BUILD)/place.hash
+	$(ORFS) do-place > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }
+	grep "^Scan:\|GPL-1019\|PSM-0040" $(BUILD)/place.log
+	$(call save_stage,3_place,place)
+
+# Trial global route with its congestion report and pictures
+grt: $(BUILD)/grt.def
+
+$(BUILD)/grt.def: $(BUILD)/grt.hash
+	@mkdir -p $(BUILD)/grt
+	FLOW_SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) \
+	SLOW_LIB=$(STD_LIB_SLOW) SRAM_LIB=$(BUILD)/lib/$(notdir $(SRAM_LIB)) \
+	$(call PNR_RUN,flow/trial_route.tcl) > $(BUILD)/grt/trial_route.log 2>&1 \
+	  || { tail -20 $(BUILD)/grt/trial_route.log; exit 1; }
+	grep -A9 "Final congestion report" $(BUILD)/grt/trial_route.log
+	grep "^Placement:\|^Global route:" $(BUILD)/grt/trial_route.log
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(BUILD)/place.def \
+	CONGESTION=$(BUILD)/grt/congestion.rpt IMAGES=$(BUILD)/grt \
+	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/layout_images.tcl \
+	  > $(BUILD)/grt/images.log 2>&1 || { tail -20 $(BUILD)/grt/images.log; exit 1; }
+
+# clk_evt trunk alone, to measure its insertion delay at the slow corner
+cts_trunk: $(BUILD)/cts_trunk.def
+
+$(BUILD)/cts_trunk.def: $(BUILD)/cts_trunk.hash
+	@mkdir -p $(BUILD)/cts_trunk
+	FLOW_SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) \
+	SLOW_LIB=$(STD_LIB_SLOW) SRAM_LIB=$(BUILD)/lib/$(notdir $(SRAM_LIB)) \
+	$(call PNR_RUN,flow/cts_trunk.tcl) > $(BUILD)/cts_trunk/cts_trunk.log 2>&1 \
+	  || { tail -20 $(BUILD)/cts_trunk/cts_trunk.log; exit 1; }
+	grep "^Trunk" $(BUILD)/cts_trunk/cts_trunk.log
+
+# Copy a stage's database out of the flow's folder and write its DEF
+define save_stage
+	cp $(RESULTS)/$(1).odb $(BUILD)/$(2).odb
+	STAGE_DB=$(BUILD)/$(2).odb STAGE_DEF=$(BUILD)/$(2).def.tmp \
+	  $(call PNR_RUN,flow/save_def.tcl) > $(BUILD)/$(2).def.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(2).def.log; exit 1; }
+	mv $(BUILD)/$(2).def.tmp $(BUILD)/$(2).def
+endef
+
+# Floorplan and scan targets on the placed layout
+check: $(BUILD)/place.def
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(BUILD)/place.def SETTINGS=flow/config.mk \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+
+# The same check must refuse a copy of the layout with planted faults
+check_faults: $(BUILD)/place.def
+	@mkdir -p $(BUILD)/faults
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(BUILD)/place.def FAULTY_DEF=$(BUILD)/faults/place.def \
+	  openroad -no_splash -exit tests/cases/floorplan_faults.tcl > $(BUILD)/faults/faults.log 2>&1
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(BUILD)/faults/place.def SETTINGS=flow/config.mk \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/faults/check.log 2>&1; \
+	status=$$?; grep "^PASS\|^FAIL" $(BUILD)/faults/check.log; \
+	if [ $$status -eq 0 ]; then echo "the floorplan check passed a layout with planted faults"; exit 1; fi; \
+	for check in "keep-out free of cells" "trigger pins" "SRAMs oriented" "scan chains"; do \
+	  grep -q "^FAIL .*$$check" $(BUILD)/faults/check.log || { echo "planted fault not found: $$check"; exit 1; }; \
+	done
+
+test:
+	signoff run signoff/balaton_evr.toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)

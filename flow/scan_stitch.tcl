@@ -1,0 +1,268 @@
+# Scan chains by location, after global placement, and the scan_en tree
+#
+# Chain 0 holds the clk_rx domain, chain 1 the clk_ring domain and chains 2
+# to 15 the clk_evt domain, cut into strips of equal flop count from west to
+# east. Each chain runs north through the west half of its flops and back
+# south through the east half, so that both ends lie near the south edge.
+
+global block
+
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set evt_chains $::env(SCAN_EVT_CHAINS)
+
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+proc driver_of {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : $driver}]
+}
+
+# Clock domain of a clock net: walk back through buffers, inverters and
+# clock gates to the controller that drives it
+proc clock_domain {net} {
+  global domain_of_net
+  set start $net
+  while {![info exists domain_of_net($net)]} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "clock net [plain_name $start] does not come from a clock controller"
+    }
+    set inst [$driver getInst]
+    set name [plain_name $inst]
+    if {[regexp {^u_clkctl_rx[./]} $name]} {
+      set domain_of_net($net) rx
+    } elseif {[regexp {^u_clkctl_evt[./]} $name]} {
+      set domain_of_net($net) evt
+    } elseif {[regexp {^u_clkmux_ring[./]} $name]} {
+      set domain_of_net($net) ring
+    } else {
+      set cell [[$inst getMaster] getName]
+      if {[regexp {__s?dlclkp_} $cell]} {
+        set input [$inst findITerm CLK]
+      } elseif {[regexp {__(clk)?(buf|inv)_} $cell]} {
+        set input [$inst findITerm A]
+      } else {
+        error "clock net [plain_name $start] passes $cell ($name)"
+      }
+      set net [$input getNet]
+      continue
+    }
+  }
+  set domain_of_net($start) $domain_of_net($net)
+  return $domain_of_net($net)
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# North through the west half, south through the east half
+proc order_chain {flops} {
+  set by_x [lsort -integer -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+  set order {}
+  foreach entry [concat $west $east] {
+    lappend order [lindex $entry 0]
+  }
+  return $order
+}
+
+proc first_stage {inst} {
+  return [regexp {\.stage1_q(\[\d+\])?(\$|$)} [plain_name $inst]]
+}
+
+# Scan flops by domain, as {inst x y}
+set members(rx) {}
+set members(ring) {}
+set members(evt) {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  lassign [centre $inst] x y
+  lappend members([clock_domain [[$inst findITerm CLK] getNet]]) [list $inst $x $y]
+}
+puts "Scan: clk_rx [llength $members(rx)], clk_ring [llength $members(ring)], clk_evt [llength $members(evt)] flops"
+
+set chain_flops(0) [order_chain $members(rx)]
+set chain_flops(1) [order_chain $members(ring)]
+set evt [lsort -integer -index 1 $members(evt)]
+for {set strip 0} {$strip < $evt_chains} {incr strip} {
+  set first [expr {$strip * [llength $evt] / $evt_chains}]
+  set last [expr {($strip + 1) * [llength $evt] / $evt_chains - 1}]
+  set chain_flops([expr {$chains - $evt_chains + $strip}]) [order_chain [lrange $evt $first $last]]
+}
+
+# A synchronizer's first stage must not end a chain: the scan output would
+# then sample a flop that can go metastable in functional mode
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set flops $chain_flops($chain)
+  if {[llength $flops] == 0} {
+    error "scan chain $chain has no flops"
+  }
+  if {[first_stage [lindex $flops end]]} {
+    for {set index [expr {[llength $flops] - 2}]} {$index >= 0} {incr index -1} {
+      if {![first_stage [lindex $flops $index]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "scan chain $chain holds only synchronizer first stages"
+    }
+    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+    set chain_flops($chain) $flops
+  }
+}
+
+proc output_net {inst pin} {
+  global block
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create $block "[plain_name $inst]_$pin"]
+  }
+  return [$iterm getNet]
+}
+
+proc new_buffer {name cell x y} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Stitch
+# scan_in drives the first flop through a port buffer, and the last flop
+# drives scan_out through another. Each scan_out was tied low in the RTL.
+set row_y [[$block getCoreArea] yMin]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set flops $chain_flops($chain)
+
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_x [[$port getBBox] xMin]
+  if {[$port getNet] eq "NULL"} {
+    $port connect [odb::dbNet_create $block "scan_in\[$chain\]"]
+  }
+  set buffer [new_buffer "scan_in_buffer_$chain" sky130_fd_sc_hd__buf_2 $port_x $row_y]
+  [$buffer findITerm A] connect [$port getNet]
+  set previous [output_net $buffer X]
+
+  foreach inst $flops {
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $inst Q]
+  }
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port disconnect
+  if {$tied ne "NULL" && [llength [$tied getITerms]] + [llength [$tied getBTerms]] <= 1} {
+    foreach iterm [$tied getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tied
+  }
+  set buffer [new_buffer "scan_out_buffer_$chain" sky130_fd_sc_hd__buf_2 [[$port getBBox] xMin] $row_y]
+  [$buffer findITerm A] connect $previous
+  set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  $port connect $out_net
+  [$buffer findITerm X] connect $out_net
+
+  puts [format "Scan: chain %2d  %5d flops  first %s  last %s" $chain [llength $flops] \
+    [plain_name [lindex $flops 0]] [plain_name [lindex $flops end]]]
+}
+
+# scan_en buffer tree
+# Any buffers on scan_en go, but for a kept port buffer, and the pins behind
+# them get a tree by location:
+# leaf buffers serve the pins of one tile each and sit at their centre, and
+# a second level does the same for the leaf buffers. The resizer sizes and
+# repairs the tree afterwards.
+proc buffer_level {sinks tile cell prefix} {
+  global block
+  set tile [expr {round($tile * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  array set groups {}
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    set key "[expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}]"
+    lappend groups($key) $sink
+  }
+  set inputs {}
+  set count 0
+  foreach key [lsort [array names groups]] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $groups($key) {
+      lassign [centre [$sink getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set members [llength $groups($key)]
+    set buffer [new_buffer "${prefix}_$count" $cell [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
+    set net [odb::dbNet_create $block "${prefix}_net_$count"]
+    [$buffer findITerm X] connect $net
+    foreach sink $groups($key) {
+      $sink disconnect
+      $sink connect $net
+    }
+    lappend inputs [$buffer findITerm A]
+    incr count
+  }
+  return $inputs
+}
+
+# Pins behind a net, through plain buffers, which are removed
+proc unbuffered_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {__buf_\d+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      set out [[$inst findITerm X] getNet]
+      set sinks [concat $sinks [unbuffered_sinks $out]]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set port [$block findBTerm scan_en]
+set root [$port getNet]
+$root setDoNotTouch 0
+set loads {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+set first [lindex $loads 0]
+if {[llength $loads] == 1 && [[$first getInst] isDoNotTouch]} {
+  set root [[[$first getInst] findITerm X] getNet]
+} else {
+  set buffer [new_buffer scan_en_port_buffer sky130_fd_sc_hd__buf_16 [[$port getBBox] xMin] $row_y]
+  set net [odb::dbNet_create $block scan_en_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm X] connect $net
+  set root $net
+}
+set sinks [unbuffered_sinks $root]
+set leaves [buffer_level $sinks 200 sky130_fd_sc_hd__buf_8 scan_en_leaf]
+set trunks [buffer_level $leaves 700 sky130_fd_sc_hd__buf_16 scan_en_trunk]
+foreach input $trunks {
+  $input connect $root
+}
+puts "Scan: scan_en drives [llength $trunks] trunk and [llength $leaves] leaf buffers for [llength $sinks] pins"
