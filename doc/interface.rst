@@ -183,7 +183,7 @@ everything.
    * - 0x000A
      - LINK_STATUS
      - RO
-     - [15:0] message errors, [31:16] comma losses
+     - [15:0] message errors, [31:16] falls of the link
    * - 0x000B
      - TS_START_LO
      - RO
@@ -219,8 +219,13 @@ everything.
      - Bits 63 to 32 of log record i
 
 A write to a read-only register, an address that is not listed, and an access
-that the table below refuses all answer with the error bit and read data 0,
-change nothing and count in ACCESS_ERR.
+that the table below refuses all answer with the error bit, change nothing
+and count in ACCESS_ERR. A refused read returns 0, and a write's response
+carries the write data whether it was taken or not. A command other than read
+or write is answered with the error bit and data 0, is not passed to clk_evt
+and is not counted. A CTRL write with both ARM and DISARM set is refused, and
+one with neither does nothing. Accesses while clk_evt is in reset are refused
+by the ring node and not counted, since the counter is in reset too.
 
 Ring frames
 -----------
@@ -244,8 +249,8 @@ Ring frames
      - Write data, high byte first
      - Read data, or the write data
 
-A frame for another node leaves one clk_ring cycle after it arrived, with the
-hop count less one. A response frame passes unchanged.
+A frame for another node leaves two clk_ring cycles after it arrived, with
+the hop count less one. A response frame passes unchanged.
 
 Access rules
 ------------

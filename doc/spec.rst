@@ -128,7 +128,8 @@ byte is ``rx_data[7:0]`` with ``rx_k[0]`` and the high byte is
 The high byte of a data word outside a message is not used. The link is up
 after four commas in which no gap between two commas is longer than 255 words.
 It goes down when 256 consecutive words hold no comma. Each fall of the link
-is counted as a comma loss. While the link is down, nothing is decoded.
+is counted in LINK_STATUS, whatever its cause, so a rx_rst_n during link-up
+counts too. The count is kept in clk_evt and survives rx_rst_n. While the link is down, nothing is decoded.
 
 Two message types are defined. Each is its start word, its payload words and
 one CRC word. The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value
@@ -177,7 +178,8 @@ The buffer is flushed and restarted, which again waits for a fill of D, when:
 * evt_pll_locked falls (it restarts once the input is high again),
 * the write side stops because clk_rx is reset or the link goes down.
 
-Each restart after running is counted in EB_STATUS. The read side reads
+Each restart after running is counted in EB_STATUS, at the moment the
+buffer stops. The read side reads
 nothing while the write side is in reset. The words of a flush are lost, so an
 event that falls into a restart is lost too.
 
@@ -310,12 +312,15 @@ Event orderer and shot log
 --------------------------
 
 Each cycle, every slice that fired in M hands the orderer one record at M+2
-with its vernier and its three channel masks. The orderer sorts the records of
+with its vernier and its three channel masks. A matched entry gives a record
+even when none of its channels fires, for example when every channel in its
+mask is disabled. The orderer sorts the records of
 one cycle by vernier and then by slice, both ascending, and appends them in
 that order to the fired queue, which holds at least 128 records. It stamps
 the offset from its own window count. Cut reports from the channel band are
 merged per slice and cycle into one cut record with an 8-bit channel mask and
-go into a separate cut queue of at least 128 records. One permit fall with
+go into a separate cut queue of at least 128 records, in slice order within
+one cycle. One permit fall with
 every slice carrying one burst at eight different trims causes at most
 8 x SLICES = 72 cut records (96 at the plan's 12 slices), so the cut queue
 holds them all.
@@ -386,16 +391,16 @@ a write and 8'h02 for a read. Bit 7 of the command marks a response and bit 6
 an error.
 
 A frame with the response bit set, or a hop count other than 0, is forwarded
-one clk_ring cycle later. A hop count of 0 is decided in the cycle in which
-that byte would leave, from the command byte then arriving, and ring_out_valid
-stays low if the frame is this node's own request. This is the one path from
-ring_in to ring_out that is not registered, and it has the 6 ns that the ring
-budgets leave. Forwarded frames leave with the hop count decreased by one if it was not a
-response. A frame with hop count 0 is for this node. The node executes it and
+two clk_ring cycles later, with the hop count decreased by one if it was not a
+response. The node needs the second cycle because only the command byte tells
+a response from a request, and it keeps every path from ring_in to ring_out
+registered. A request with hop count 0 is for this node. The node executes it and
 then sends the response frame, with the response bit set, the error bit for a
 refused access and the read data (or the written data) in the data bytes. The
-ring master keeps one frame in flight. A frame that arrives while the node
-executes or responds is dropped, and so is an own frame with a gap in it.
+ring master keeps one frame in flight. A gap in ring_in_valid ends a frame,
+so a frame cut short is dropped and cannot put the next one out of step. A
+frame that arrives while the node executes or responds is dropped, and so is
+an own frame with a gap in it.
 
 The node hands each access to clk_evt over a four-phase request and
 acknowledge handshake. The address, data and command registers on the
@@ -489,8 +494,11 @@ functional mode and during the capture window. Its own flops run on the fast
 clock, are not scanned and are held clear while scan_en is high.
 
 The capture window follows the fall of scan_en, synchronized by two flops in
-the fast domain. The controller then waits 8 fast cycles (72.7 ns) and passes
-exactly two pulses, launch and capture, only when test_domain selects it.
+the fast domain. Once the second flop shows scan_en low, the controller counts
+8 fast cycles (72.7 ns), and the launch pulse is the fast edge after those,
+9 periods after the second flop fell. Exactly two pulses pass, launch and
+capture, and only when test_domain selects the controller. The ring domain's
+mux passes scan_clk in capture only when test_domain is 0.
 scan_en is timed in shift mode to every flop and clock-gate test pin within
 30 ns of its port, so it has settled everywhere before the launch pulse.
 test_mode and test_domain are static.

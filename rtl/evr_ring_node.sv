@@ -1,5 +1,5 @@
 // Register ring node.
-// Frames for other nodes leave one cycle after they arrive, with the hop count
+// Frames for other nodes leave two cycles after they arrive, with the hop count
 // less one, and responses pass unchanged. A frame for this node is handed to
 // clk_evt over a four-phase request and acknowledge handshake, and the node
 // then sends the response frame with the read data or the write data.
@@ -78,20 +78,17 @@ module evr_ring_node (
   assign ready = &settle_count;
 
   // Framing
-  // A frame is eight valid bytes. A gap does not restart the count, so a frame
-  // with a gap stays one frame and is recognized as such. After reset we wait
-  // for one idle cycle before counting, in case the reset ended inside a frame.
+  // A frame is eight valid bytes in consecutive cycles. A gap ends it, so a
+  // frame cut short never puts the next one out of step.
   node_state_t node_state;
   frame_mode_t mode;
   frame_mode_t mode_next;
   logic [2:0]  position;
-  logic        aligned;
-  logic        gap;
   logic        in_byte;
   logic        frame_start;
   logic        take;
 
-  assign in_byte     = ring_in_valid & aligned;
+  assign in_byte     = ring_in_valid;
   assign frame_start = in_byte & (position == 3'd0);
   assign take        = ready & (node_state == NODE_IDLE);
 
@@ -106,12 +103,10 @@ module evr_ring_node (
         mode_next = FRAME_CHECK;
       end
     end else if (in_byte && mode == FRAME_CHECK) begin
-      if (!ring_in_data[7]) begin
-        mode_next = FRAME_OWN;
-      end else if (gap) begin
-        mode_next = FRAME_DROP;
-      end else begin
+      if (ring_in_data[7]) begin
         mode_next = FRAME_PASS;
+      end else begin
+        mode_next = FRAME_OWN;
       end
     end
   end
@@ -120,20 +115,12 @@ module evr_ring_node (
     if (!rst_n) begin
       mode     <= FRAME_DROP;
       position <= '0;
-      aligned  <= 1'b0;
-      gap      <= 1'b0;
     end else begin
       mode <= mode_next;
-      if (in_byte) begin
-        position <= position + 3'd1;
-      end
       if (!ring_in_valid) begin
-        aligned <= 1'b1;
-      end
-      if (frame_start) begin
-        gap <= 1'b0;
-      end else if (!ring_in_valid && position != 3'd0) begin
-        gap <= 1'b1;
+        position <= '0;
+      end else begin
+        position <= position + 3'd1;
       end
     end
   end
@@ -171,7 +158,7 @@ module evr_ring_node (
   logic [31:0] read_data;
   logic [2:0]  byte_count;
 
-  assign frame_done    = in_byte & (position == 3'd7) & (mode == FRAME_OWN) & ~gap;
+  assign frame_done    = in_byte & (position == 3'd7) & (mode == FRAME_OWN);
   assign command_known = (command == 8'h01) | (command == 8'h02);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -239,36 +226,55 @@ module evr_ring_node (
   end
 
   // Ring output
-  // A frame with hop count 0 is a response or our own request, and only its
-  // second byte tells which. Its first byte is sent as if forwarded, and
-  // ring_out_valid is cleared in that cycle when the second byte shows a
-  // request. This is the one path from ring_in to ring_out that is not
-  // registered.
+  // Only the second byte of a frame tells a response from a request, so a
+  // forwarded frame goes through two registers. The first byte waits in the
+  // input stage, with and without the hop decrement, until the command byte
+  // arrives: a response passes unchanged, a request for another node leaves
+  // with its hop count less one, and our own request is not sent at all.
+  logic [7:0] stage_data;
+  logic [7:0] stage_data_less;
+  logic       stage_valid;
+  logic       stage_first;
+  logic       stage_hop_zero;
+  logic       response_next;
   logic [7:0] out_data;
   logic       out_valid;
-  logic       out_check;
+
+  assign response_next = ring_in_valid & ring_in_data[7];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_data      <= '0;
+      stage_data_less <= '0;
+      stage_valid     <= 1'b0;
+      stage_first     <= 1'b0;
+      stage_hop_zero  <= 1'b0;
+    end else begin
+      stage_data      <= ring_in_data;
+      stage_data_less <= ring_in_data - 8'd1;
+      stage_valid     <= in_byte & ((mode_next == FRAME_PASS) | (mode_next == FRAME_CHECK));
+      stage_first     <= frame_start;
+      stage_hop_zero  <= ring_in_data == 8'd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data  <= '0;
       out_valid <= 1'b0;
-      out_check <= 1'b0;
     end else if (node_state == NODE_RESPOND) begin
       out_data  <= response_byte;
       out_valid <= 1'b1;
-      out_check <= 1'b0;
+    end else if (stage_first && !stage_hop_zero && !response_next) begin
+      out_data  <= stage_data_less;
+      out_valid <= stage_valid;
     end else begin
-      out_valid <= in_byte & ((mode_next == FRAME_PASS) | (mode_next == FRAME_CHECK));
-      out_check <= frame_start & (mode_next == FRAME_CHECK);
-      if (frame_start && mode_next == FRAME_PASS) begin
-        out_data <= ring_in_data - 8'd1;
-      end else begin
-        out_data <= ring_in_data;
-      end
+      out_data  <= stage_data;
+      out_valid <= stage_valid & ~(stage_first & stage_hop_zero & ~response_next);
     end
   end
 
   assign ring_out_data  = out_data;
-  assign ring_out_valid = out_valid & ~(out_check & ~(ring_in_valid & ring_in_data[7]));
+  assign ring_out_valid = out_valid;
 
 endmodule

@@ -1,0 +1,63 @@
+# Testbench runs in the simulator that tools/tools.mk names as SIM_CMD
+#   make -f tests/bench.mk bench       every run of the top-level testbench
+#   make -f tests/bench.mk clock_ctrl  the clock controller unit testbench
+
+ifndef SIM_CMD
+include tools/tools.mk
+-include tools/sim.mk
+endif
+ifeq ($(strip $(SIM_CMD)),)
+$(error SIM_CMD is not set: tools/ names the simulator's command)
+endif
+
+BENCH_DIR := build/tb
+KIT_REF   := $(PDK_ROOT)/sky130A/libs.ref
+
+# Functional cell views and the SRAM model of the kit
+KIT_MODELS := -DFUNCTIONAL -DUNIT_DELAY= \
+  $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v \
+  $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(KIT_REF)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+BENCH_RTL   := $(sort $(wildcard rtl/*.sv))
+BENCH_FILES := model/evr_model_pkg.sv tb/evr_scoreboard.sv tb/evr_stream_driver.sv \
+               tb/evr_ring_master.sv tb/evr_pin_monitor.sv tb/balaton_evr_tb.sv
+
+# Runs of the top-level testbench; a run without arguments of its own is +test=NAME.
+# The sign-off configuration lists the same plusargs.
+BENCH_RUNS := workload resets reset_min_3 reset_min_8 stream ring overlap carry permit \
+              relock order
+RUN_ARGS_reset_min_3 := +test=reset_min +seed=3
+RUN_ARGS_reset_min_8 := +test=reset_min +seed=8
+run_args = $(or $(RUN_ARGS_$(1)),+test=$(1))
+
+PERIOD_NS  := 9.09
+CTRL_SEEDS := 1 2 3 4
+
+BENCH_LOGS := $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/$(run).log)
+CTRL_LOGS  := $(foreach seed,$(CTRL_SEEDS),$(BENCH_DIR)/clock_ctrl_$(seed).log)
+
+# A run passes when it printed BENCH PASS; the logs are read after all have run
+check_logs = failed="$$(grep -L -x 'BENCH PASS' $(1))"; \
+  if [ -n "$$failed" ]; then echo "failed:" $$failed; exit 1; fi; \
+  echo "$(words $(1)) runs passed"
+
+.PHONY: bench clock_ctrl FORCE
+bench: $(BENCH_LOGS)
+	@$(call check_logs,$^)
+
+clock_ctrl: $(CTRL_LOGS)
+	@$(call check_logs,$^)
+
+$(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_FILES) tests/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $@
+
+$(BENCH_LOGS): $(BENCH_DIR)/%.log: $(BENCH_DIR)/files.f FORCE
+	-$(SIM_CMD) -f $< --top balaton_evr_tb $(call run_args,$*) +period_ns=$(PERIOD_NS) > $@ 2>&1
+	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|$*: |'
+
+$(CTRL_LOGS): $(BENCH_DIR)/clock_ctrl_%.log: $(BENCH_RTL) tb/clock_ctrl_tb.sv FORCE
+	@mkdir -p $(BENCH_DIR)
+	-$(SIM_CMD) $(KIT_MODELS) $(BENCH_RTL) tb/clock_ctrl_tb.sv --top clock_ctrl_tb +seed=$* > $@ 2>&1
+	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|clock_ctrl seed $*: |'
