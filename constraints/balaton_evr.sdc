@@ -1,0 +1,28 @@
+# balaton_evr constraints for synthesis and layout, the three modes at once
+
+set constraints_dir [file dirname [info script]]
+source [file join $constraints_dir clocks.tcl]
+
+# test_mode and scan_en stay free here, so that one run repairs the functional,
+# shift and capture paths and times scan_en to every scan flop and clock gate
+# test pin. The sign-off modes hold them by case analysis.
+
+source [file join $constraints_dir memories.tcl]
+
+set rx_clock clk_rx
+set trigger_clock clk_evt
+set ring_clock clk_ring
+source [file join $constraints_dir ports.tcl]
+
+source [file join $constraints_dir crossings.tcl]
+
+# Clock muxes
+# With the mode pins free, each controller's OR passes both its own clock and
+# scan_clk as far as the timer can tell, but only one of them ever passes it.
+# The groups also cut scan_en's path into each fast controller's own
+# synchronizer. That path cannot take a one-period bound, because scan_en's
+# budget against scan_clk is 20 ns, and the window opens only eight fast cycles
+# after the synchronized fall.
+set_clock_groups -logically_exclusive -group clk_rx -group scan_clk
+set_clock_groups -logically_exclusive -group clk_evt -group scan_clk
+set_clock_groups -logically_exclusive -group clk_ring -group scan_clk

@@ -1,0 +1,100 @@
+# Sign-off of balaton_evr, the flat and only level
+include = "signoff/balaton_evr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/final/balaton_evr.synth.v"
+def = "build/flow/final/balaton_evr.def"
+gds = "build/flow/final/balaton_evr.gds"
+
+# Modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# SRAMs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "The SRAM view limits these pins to 0.04 ns, its fastest table entry, which no cell can drive. They are held to the 0.5 ns of the SDC, the limit the same view gives the SRAM's other inputs."
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["ilk_permit"]
+reason = "Machine-protection permits from outside pins with no clock, synchronized at the channel band"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["evt_pll_locked"]
+reason = "Lock status of the event clock PLL, an outside pin with no clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "evt_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "Each domain reset is asserted asynchronously and released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "evt_rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "In the test modes each reset pin bypasses its synchronizer and clears the domain directly, so the tester controls reset. It is held inactive while chains shift and capture."
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "test_domain"]
+reason = "Test straps, set before a pattern starts and held through shift and capture"
+
+# Elastic buffer, clk_rx to clk_evt
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ebuf.wr_gray_q", "u_ebuf.wr_running_q", "u_decoder.out_valid_q"]
+reason = "Gray-coded write pointer, the write side's running flag and the link flag (the decoder's valid register, which is its link_up output), each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ebuf.storage_q"]
+to = ["u_ebuf.rd_word_q"]
+reason = "A FIFO word is read only after the synchronized write pointer has passed it"
+
+# Register ring handshake, clk_ring and clk_evt
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_regfile.ack", "u_regfile.evt_alive"]
+reason = "Four-phase request and acknowledge, and the clk_evt alive flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata"]
+to = ["u_regfile.access_write", "u_regfile.access_addr", "u_regfile.access_wdata"]
+reason = "Held request registers, loaded only while req and the synchronized ack are low and copied after the synchronized req rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.ack_rdata", "u_regfile.ack_error"]
+to = ["u_ring.read_data", "u_ring.error"]
+reason = "Acknowledge data, held while ack is high and taken when the synchronized ack rises"
+
+# Scan
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "Each scan_out carries the last register of its chain. The tester reads it only while scan_clk shifts every chain, so its path from a functional clock is never used."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "The scan chains are stitched in the layout flow. The RTL leaves scan_in unread and ties scan_out low."
