@@ -20,6 +20,11 @@ set_keep_registers
 # can turn off its simulation messages; the macro itself stays a black box.
 set sram_model $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 read_rtl -library_file $sram_model -top $top -include $::env(SYNTH_RTL_DIR) {*}$::env(SYNTH_RTL_FILES)
+
+# Slices, trigger channels and the orderer keep their borders. The layout
+# places them far apart, and logic shared across their ports would multiply
+# the wires between them. Their cells are named after the instance.
+set_keep_hierarchy evr_queue_slice evr_trigger_channel evr_event_orderer
 link_design $top
 
 # The port budgets source sign-off's SDC procedures for the mean clock arrival
@@ -32,5 +37,5 @@ set_dont_touch [concat $clock_cells [get_cells -hierarchical *u_clock_or]]
 synthesize
 report_results
 
-write_netlist $results/$top.v
+write_netlist -flat -paths $results/$top.v
 report_cell_usage > $results/cell_usage.rpt
