@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
   FLOW_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place grt cts_trunk check check_faults test clean FORCE
+.PHONY: all synth floorplan place grt cts_trunk check check_faults early ci-flow test clean FORCE
 all: grt cts_trunk check
 
 # Stage inputs
@@ -40,11 +40,12 @@ all: grt cts_trunk check
 $(BUILD)/synth.hash:     HASHED = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk \
                                   scripts/count_cells.tcl $(STD_LIB_SLOW) $(SRAM_LIB) $(TECH_LEF)
 $(BUILD)/floorplan.hash: HASHED = $(BUILD)/synth/balaton_evr.v $(SDC_FILES) flow/config.mk tools/tools.mk \
-                                  flow/floorplan.tcl flow/scan_twin.tcl flow/scan_swap.tcl flow/floorplan_rows.tcl flow/pdn.tcl \
+                                  flow/floorplan.tcl flow/scan_twin.tcl flow/scan_swap.tcl flow/floorplan_rows.tcl flow/clock_controllers.tcl flow/pdn.tcl \
                                   flow/save_def.tcl $(SRAM_LIB) $(SRAM_LEF)
-$(BUILD)/place.hash:     HASHED = $(BUILD)/floorplan.hash flow/scan_stitch.tcl flow/pdn_check.tcl
-$(BUILD)/grt.hash:       HASHED = $(BUILD)/place.hash flow/trial_route.tcl scripts/layout_images.tcl
-$(BUILD)/cts_trunk.hash: HASHED = $(BUILD)/place.hash flow/cts_trunk.tcl
+$(BUILD)/place.hash:     HASHED = $(BUILD)/floorplan.hash flow/resize_prepare.tcl flow/scan_stitch.tcl flow/pdn_check.tcl \
+                                  flow/constraints_again.tcl
+$(BUILD)/grt.hash:       HASHED = $(BUILD)/place.hash flow/trial_route.tcl flow/placed_timing.tcl scripts/layout_images.tcl
+$(BUILD)/cts_trunk.hash: HASHED = $(BUILD)/place.hash flow/cts_trunk.tcl Makefile
 
 # Order only: each hash is taken after the stage before has run
 $(BUILD)/floorplan.hash: $(BUILD)/synth/balaton_evr.v
@@ -83,13 +84,13 @@ $(BUILD)/floorplan.def: $(BUILD)/floorplan.hash
 	grep "^Floorplan:\|^Scan:" $(BUILD)/floorplan.log
 	$(call save_stage,2_floorplan,floorplan)
 
-# Placement with the scan chains
+# Placement with the scan chains, and timing repair with ideal clocks
 place: $(BUILD)/place.def
 
 $(BUILD)/place.def: $(BUILD)/place.hash
-	$(ORFS) do-place > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }
-	grep "^Scan:\|GPL-1019\|PSM-0040" $(BUILD)/place.log
-	$(call save_stage,3_place,place)
+	$(ORFS) do-place do-3_6_place_repair_timing > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }
+	grep "^Scan:\|GPL-1019\|PSM-0040\|RSZ-0040" $(BUILD)/place.log
+	$(call save_stage,3_6_place_repair_timing,place)
 
 # Trial global route with its congestion report and pictures
 grt: $(BUILD)/grt.def
@@ -102,18 +103,30 @@ $(BUILD)/grt.def: $(BUILD)/grt.hash
 	  || { tail -20 $(BUILD)/grt/trial_route.log; exit 1; }
 	grep -A9 "Final congestion report" $(BUILD)/grt/trial_route.log
 	grep "^Placement:\|^Global route:" $(BUILD)/grt/trial_route.log
+	for mode in func capture; do \
+	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) \
+	  SLOW_LIB=$(STD_LIB_SLOW) SRAM_LIB=$(BUILD)/lib/$(notdir $(SRAM_LIB)) \
+	  $(call PNR_RUN,flow/placed_timing.tcl) > $(BUILD)/grt/placed_$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD)/grt/placed_$$mode.log; exit 1; }; \
+	  grep "^Placed" $(BUILD)/grt/placed_$$mode.log; \
+	done
 	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(BUILD)/place.def \
 	CONGESTION=$(BUILD)/grt/congestion.rpt IMAGES=$(BUILD)/grt \
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/layout_images.tcl \
 	  > $(BUILD)/grt/images.log 2>&1 || { tail -20 $(BUILD)/grt/images.log; exit 1; }
 
 # clk_evt trunk alone, to measure its insertion delay at the slow corner
+TRUNK_SETTINGS = TRUNK_CELL=sky130_fd_sc_hd__clkinv_16 TRUNK_WIDTH=4 TRUNK_SPACING=1500 \
+  BRANCH_WIDTH=2 TAP_CELL=sky130_fd_sc_hd__clkbuf_16 TAP_TILE=500 \
+  LOCAL_TREE_CELLS="sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4" \
+  SINK_CLUSTER_SIZE=48 SINK_CLUSTER_DIAMETER=120
+
 cts_trunk: $(BUILD)/cts_trunk.def
 
 $(BUILD)/cts_trunk.def: $(BUILD)/cts_trunk.hash
 	@mkdir -p $(BUILD)/cts_trunk
 	FLOW_SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) \
-	SLOW_LIB=$(STD_LIB_SLOW) SRAM_LIB=$(BUILD)/lib/$(notdir $(SRAM_LIB)) \
+	SLOW_LIB=$(STD_LIB_SLOW) SRAM_LIB=$(BUILD)/lib/$(notdir $(SRAM_LIB)) $(TRUNK_SETTINGS) \
 	$(call PNR_RUN,flow/cts_trunk.tcl) > $(BUILD)/cts_trunk/cts_trunk.log 2>&1 \
 	  || { tail -20 $(BUILD)/cts_trunk/cts_trunk.log; exit 1; }
 	grep "^Trunk" $(BUILD)/cts_trunk/cts_trunk.log
@@ -144,6 +157,14 @@ check_faults: $(BUILD)/place.def
 	for check in "keep-out free of cells" "trigger pins" "SRAMs oriented" "scan chains"; do \
 	  grep -q "^FAIL .*$$check" $(BUILD)/faults/check.log || { echo "planted fault not found: $$check"; exit 1; }; \
 	done
+
+# Constraints and taps of the placed layout, before any routing
+early: $(BUILD)/place.def
+	signoff run signoff/balaton_evr.toml --early $(BUILD)/place.def --out build/signoff/early
+
+# The flow at full size through the trial route, with the early sign-off and
+# the floorplan check, for every landing
+ci-flow: grt check check_faults early
 
 test:
 	signoff run signoff/balaton_evr.toml --only lock,design,bench

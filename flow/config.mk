@@ -20,8 +20,10 @@ SRAM_LIB := $(FLOW_BUILD)/lib/$(SRAM)_TT_1p8V_25C.lib
 # Synthesis
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/balaton_evr.v
 # The SDC is read through a one-line file in the build folder, since the flow
-# copies it away from the files that it sources
+# copies it away from the files that it sources. The flow unsets SDC_FILE
+# before its later hooks, which read it again under FLOW_SDC_FILE.
 export SDC_FILE            = $(FLOW_BUILD)/flow.sdc
+export FLOW_SDC_FILE       = $(FLOW_BUILD)/flow.sdc
 export ADDITIONAL_LEFS     = $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS      = $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS     = $(SRAM_LIB)
@@ -35,20 +37,33 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_L
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
 export PRE_TAPCELL_TCL       = $(FLOW_DIR)/floorplan_rows.tcl
+export POST_TAPCELL_TCL      = $(FLOW_DIR)/clock_controllers.tcl
 export FLOORPLAN_UTILIZATION = 55
 export FLOORPLAN_ASPECT      = 1.25
 export FLOORPLAN_MAX_AREA    = 7000000
 export KEEPOUT_PART          = 6
 export SRAM_HALO             = 10
-export SRAM_CHANNEL          = 50
-export WEST_CHANNEL          = 20
-export EAST_CHANNEL          = 25
-export NORTH_BAND            = 200
-export LOG_KEEPOUT_GAP       = 20
 export EDGE_CHANNEL_MIN      = 20
 
-# Taps, repair and the scan_en tree may add this many points of utilization
-export PLACED_UTILIZATION_MARGIN = 10
+# Slice SRAMs in three columns of three, log SRAMs in the south band. The
+# channels inside the slice array and around the log SRAMs hold wires and
+# repair buffers only, and their widths follow from the wires that cross them
+# (run record R04). The orderer strip and the channel band take the rest.
+export SLICE_COLUMNS     = 3
+export WEST_CHANNEL      = 60
+export COLUMN_CHANNEL    = 200
+export ROW_CHANNEL       = 60
+export LOG_ROW_CHANNEL   = 80
+export LOG_EDGE_CHANNEL  = 40
+export LOG_CHANNEL       = 40
+export SOUTH_LOGIC_WIDTH = 400
+export ORDERER_STRIP     = 350
+export NORTH_BAND        = 300
+
+# Placement may add this many points of utilization. Taps, the scan_en and
+# reset trees and repair to the 0.5 ns slew limit at the slow corner took the
+# trial placement from 54.9% to 65.7%.
+export PLACED_UTILIZATION_MARGIN = 12
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -61,8 +76,10 @@ export MIN_CLK_ROUTING_LAYER = met3
 # Placement
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/resize_prepare.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pdn_check.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/constraints_again.tcl
 export SCAN_CHAINS           = 16
 export SCAN_EVT_CHAINS       = 14
 

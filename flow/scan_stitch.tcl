@@ -177,12 +177,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [plain_name [lindex $flops 0]] [plain_name [lindex $flops end]]]
 }
 
-# scan_en buffer tree
-# Any buffers on scan_en go, but for a kept port buffer, and the pins behind
-# them get a tree by location:
-# leaf buffers serve the pins of one tile each and sit at their centre, and
-# a second level does the same for the leaf buffers. The resizer sizes and
-# repairs the tree afterwards.
+# Buffer trees for scan_en and the domain resets
+# Any buffers on the net go, but for a kept port buffer, and the pins behind
+# it get a tree by location: leaf buffers serve the pins of one tile each and
+# sit at their centre, and a second level does the same for the leaf
+# buffers. The resizer sizes and repairs the trees afterwards. Left to the
+# resizer alone, a reset reached the far registers through 50 cells.
 proc buffer_level {sinks tile cell prefix} {
   global block
   set tile [expr {round($tile * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -236,6 +236,16 @@ proc unbuffered_sinks {net} {
   return $sinks
 }
 
+proc buffer_tree {root leaf_tile trunk_tile prefix} {
+  set sinks [unbuffered_sinks $root]
+  set leaves [buffer_level $sinks $leaf_tile sky130_fd_sc_hd__buf_8 ${prefix}_leaf]
+  set trunks [buffer_level $leaves $trunk_tile sky130_fd_sc_hd__buf_16 ${prefix}_trunk]
+  foreach input $trunks {
+    $input connect $root
+  }
+  puts "Scan: [$root getName] drives [llength $trunks] trunk and [llength $leaves] leaf buffers for [llength $sinks] pins"
+}
+
 set port [$block findBTerm scan_en]
 set root [$port getNet]
 $root setDoNotTouch 0
@@ -259,10 +269,32 @@ if {[llength $loads] == 1 && [[$first getInst] isDoNotTouch]} {
   [$buffer findITerm X] connect $net
   set root $net
 }
-set sinks [unbuffered_sinks $root]
-set leaves [buffer_level $sinks 200 sky130_fd_sc_hd__buf_8 scan_en_leaf]
-set trunks [buffer_level $leaves 700 sky130_fd_sc_hd__buf_16 scan_en_trunk]
-foreach input $trunks {
-  $input connect $root
+buffer_tree $root 200 700 scan_en
+
+# A domain reset reaches every register of its domain and is timed for
+# recovery in one cycle, so its leaves are smaller. Repair before placement
+# has already split each reset over buffers, so the registers are counted at
+# the net ahead of those buffers.
+proc buffer_root {net} {
+  while {[set driver [driver_of $net]] ne "" && [regexp {__buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
 }
-puts "Scan: scan_en drives [llength $trunks] trunk and [llength $leaves] leaf buffers for [llength $sinks] pins"
+
+array set resets {}
+foreach inst [$block getInsts] {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      incr resets([buffer_root [$iterm getNet]])
+    }
+  }
+}
+set count 0
+foreach root [array names resets] {
+  if {$resets($root) > 1000} {
+    buffer_tree $root 100 500 reset_$count
+    incr count
+  }
+}

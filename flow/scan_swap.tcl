@@ -41,3 +41,8 @@ foreach inst [$block getInsts] {
 # the net gets its own tree
 $scan_enable setDoNotTouch 1
 puts "Scan: $swapped flops swapped to their scan twins"
+
+# Exceptions that name a swapped flop lost it with the old instance, and the
+# flow would write its SDC without them. Reading the constraints again binds
+# them to the new flops.
+read_sdc $::env(FLOW_SDC_FILE)

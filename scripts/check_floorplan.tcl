@@ -73,21 +73,44 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization of the placeable core: the core less the SRAMs with their
-# halos and less the keep-out
+# halos, less the routing channels under soft blockages and less the keep-out
 set halo [expr {$setting(SRAM_HALO) * $dbu}]
 set placeable [expr {double([$core dx]) * [$core dy]}]
+set sram_boxes {}
 foreach inst $srams {
   set box [$inst getBBox]
   set placeable [expr {$placeable - ([$box getDX] + 2 * $halo) * ([$box getDY] + 2 * $halo)}]
+  lappend sram_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 set keepout_in_core [expr {double([$core xMax] - max($keepout_x0, [$core xMin])) * ($keepout_y1 - [$core yMin])}]
 set placeable [expr {$placeable - $keepout_in_core}]
+
+proc overlap_area {a b} {
+  set dx [expr {min([lindex $a 2], [lindex $b 2]) - max([lindex $a 0], [lindex $b 0])}]
+  set dy [expr {min([lindex $a 3], [lindex $b 3]) - max([lindex $a 1], [lindex $b 1])}]
+  return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+set channel_area 0.0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set channel [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set area [overlap_area $channel $channel]
+  foreach sram $sram_boxes {
+    set area [expr {$area - [overlap_area $channel $sram]}]
+  }
+  set channel_area [expr {$channel_area + $area}]
+}
+set placeable [expr {$placeable - $channel_area}]
 set utilization [expr {100.0 * $cell_area / $placeable}]
 set low $setting(FLOORPLAN_UTILIZATION)
 set high [expr {$low + $setting(PLACED_UTILIZATION_MARGIN)}]
-result [expr {$utilization >= $low - 1.0 && $utilization <= $high}] \
-  [format "utilization %.1f%% of the placeable core (%.3f mm2), within %s%% to %s%%" \
-    $utilization [expr {$placeable / $dbu / $dbu / 1e6}] $low $high]
+result [expr {$utilization >= $low - 1.0 && $utilization <= $high && $channel_area > 0}] \
+  [format "utilization %.1f%% of the placeable core (%.3f mm2, routing channels %.3f mm2), within %s%% to %s%%" \
+    $utilization [expr {$placeable / $dbu / $dbu / 1e6}] [expr {$channel_area / $dbu / $dbu / 1e6}] $low $high]
 
 set area [expr {double($die_w) * $die_h / $dbu / $dbu}]
 set aspect [expr {double($die_w) / $die_h}]
@@ -227,7 +250,7 @@ foreach inst $srams {
   if {[regexp {^gen_slice} $name]} {
     set planned {din0[0] south dout1[0] north addr1[3] east}
   } else {
-    set planned {din0[0] west dout1[0] east}
+    set planned {din0[0] north dout1[0] south addr0[4] east}
   }
   foreach {pin edge} $planned {
     set found [pin_side $inst $pin]
@@ -296,7 +319,8 @@ proc clock_domain {net} {
   return $domain
 }
 
-# Scan flops and scan_out ports that a net reaches, through buffers
+# Scan flops and scan_out ports that a net reaches, through buffers and the
+# inverter pairs of timing repair
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -307,8 +331,9 @@ proc scan_loads {net} {
     set cell [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend loads $inst
-    } elseif {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} $cell]} {
-      set out [[$inst findITerm X] getNet]
+    } elseif {[regexp {__(buf|bufbuf|clkbuf|bufinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv)_\d+$} $cell]} {
+      set output [expr {[[$inst getMaster] findMTerm Y] eq "NULL" ? "X" : "Y"}]
+      set out [[$inst findITerm $output] getNet]
       if {$out ne "NULL"} {
         set loads [concat $loads [scan_loads $out]]
       }

@@ -13,7 +13,6 @@ proc save_pictures {} {
   global congestion
   set images [file normalize $::env(IMAGES)]
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  set resolution [expr {$height / 1200.0}]
 
   gui::fit
   gui::set_display_controls "*" visible false
@@ -21,10 +20,10 @@ proc save_pictures {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution $resolution $images/placement.png
+  save_image -resolution [expr {$height / 900.0}] $images/placement.png
 
   gui::select_marker_category $congestion
-  save_image -resolution $resolution $images/congestion.png
+  save_image -resolution [expr {$height / 1200.0}] $images/congestion.png
 }
 
 # The display controls exist only in the GUI, which runs the procedure and

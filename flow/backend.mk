@@ -1,0 +1,228 @@
+# Back end of balaton_evr: clock trees, routing, final layout, hand-off views
+# and our own checks. Each stage continues from the one before in build/flow
+# and keeps its database there with a DEF beside it.
+
+include tools/sim.mk
+include tools/equiv.mk
+
+BACKEND_SDC := constraints/balaton_evr.sdc
+MODES       := func shift capture
+FINAL       := $(BUILD)/final
+VIEWS       := $(BUILD)/views
+CHECKS      := $(BUILD)/checks
+
+LIB_TYPICAL := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+LIB_FAST    := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_COPY   := $(BUILD)/lib/$(notdir $(SRAM_LIB))
+SRAM_GDS    := $(SRAM_DIR)/gds/$(SRAM).gds
+RCX_DIR     := $(PDK_ROOT)/sky130A/libs.tech/openlane
+LAYOUT_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) BACKEND_SDC=$(abspath $(BACKEND_SDC)) \
+               LIB_SLOW=$(STD_LIB_SLOW) LIB_TYPICAL=$(LIB_TYPICAL) LIB_FAST=$(LIB_FAST) \
+               SRAM_LIB=$(SRAM_COPY)
+
+# Clock trees
+# Trunk and branch delays are built by flow/cts.tcl and flow/post_cts.tcl.
+# Timing is repaired after the constraints are read again with the tree.
+CTS_SETTINGS = \
+  PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl \
+  POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
+  SKIP_CTS_REPAIR_TIMING=1 \
+  BACKEND_SDC=$(abspath $(BACKEND_SDC)) \
+  CTS_TRUNK_CELL=sky130_fd_sc_hd__clkinv_16 \
+  CTS_TRUNK_BUFFER=sky130_fd_sc_hd__clkbuf_16 \
+  CTS_TRUNK_SPACING=1200 \
+  CTS_TRUNK_LEVELS=5 \
+  CTS_TRUNK_SHIFT=600 \
+  CTS_CONTROLLER_BUFFER=sky130_fd_sc_hd__clkbuf_4 \
+  CTS_TAP_DELAY_CELL=sky130_fd_sc_hd__clkbuf_4 \
+  CTS_TAP_DELAY=0.34 \
+  CTS_TAP_TOLERANCE=0.05 \
+  CTS_SCAN_DELAY_CELL=sky130_fd_sc_hd__clkdlybuf4s50_1 \
+  CTS_SCAN_DELAY=0.8 \
+  CTS_SCAN_TOLERANCE=0.2 \
+  HOLD_SLACK_MARGIN=0.1 \
+  SETUP_SLACK_MARGIN=0
+
+# Global and detailed routing, antenna repair, filler cells
+MACRO_INPUT_GATE_AREA := 0.06
+ROUTE_SETTINGS = \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl \
+  MACRO_INPUT_GATE_AREA=$(MACRO_INPUT_GATE_AREA) \
+  HOLD_SLACK_MARGIN=0.1 \
+  SETUP_SLACK_MARGIN=0 \
+  MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
+  MAX_REPAIR_ANTENNAS_ITER_DRT=5
+
+# Metal fill and the final database. The flow's own extraction is left out,
+# since flow/final.tcl extracts each corner with sign-off's rules.
+FINAL_SETTINGS = \
+  USE_FILL=1 \
+  RCX_RULES=
+
+.PHONY: cts route final gds views own-checks check-cases signoff
+
+# Stage inputs
+# The settings of a stage are written to a file that changes only with them,
+# and the stage's hash covers it.
+$(BUILD)/%.settings: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $($(call upper,$*)_SETTINGS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+$(BUILD)/cts.hash:   HASHED = $(BUILD)/place.hash $(BUILD)/cts.settings flow/cts.tcl flow/post_cts.tcl $(SDC_FILES)
+$(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl
+$(BUILD)/final.hash: HASHED = $(BUILD)/route.hash $(BUILD)/final.settings flow/final.tcl scripts/gds_pins.py
+
+$(BUILD)/cts.hash:   $(BUILD)/place.def $(BUILD)/cts.settings
+$(BUILD)/route.hash: $(BUILD)/cts.def $(BUILD)/route.settings
+$(BUILD)/final.hash: $(BUILD)/route.def $(BUILD)/final.settings
+
+# Clock trees and repair after them
+cts: $(BUILD)/cts.def
+
+$(BUILD)/cts.def: $(BUILD)/cts.hash
+	@mkdir -p $(RESULTS)
+	cp $(BUILD)/place.odb $(RESULTS)/3_place.odb
+	echo "source $(abspath $(BACKEND_SDC))" > $(RESULTS)/3_place.sdc
+	$(ORFS) $(CTS_SETTINGS) do-cts > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
+	grep "^Clock tree:\|^Balance:\|^\[INFO RSZ-00[34]\|RSZ-0059\|RSZ-0046" $(BUILD)/cts.log
+	$(call save_stage,4_cts,cts)
+
+# Global route with repair, detailed route with antenna repair, fillers.
+# Sign-off reads the SRAM's antenna gate area from a run-time copy of its LEF
+# with the value that flow/route.tcl gives the layout.
+route: $(BUILD)/route.def $(BUILD)/lib/$(SRAM).lef
+
+$(BUILD)/lib/$(SRAM).lef: $(SRAM_LEF)
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA $(MACRO_INPUT_GATE_AREA) ;" }' $< > $@
+
+$(BUILD)/route.def: $(BUILD)/route.hash
+	$(ORFS) $(ROUTE_SETTINGS) do-route > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+	grep "^Route:\|GRT-0096\|Total .*Overflow\|DRT-0199\|Number of violations\|violations" $(BUILD)/route.log | tail -12
+	$(call save_stage,5_route,route)
+	STAGE_DB=$(BUILD)/route.odb NETLIST=$(BUILD)/route.v $(call PNR_RUN,scripts/write_netlist.tcl) \
+	  > $(BUILD)/route.v.log 2>&1 || { tail -5 $(BUILD)/route.v.log; exit 1; }
+
+# Fill, final database and DEF, netlist, parasitics and timing per corner
+final: $(FINAL)/balaton_evr.def
+
+$(FINAL)/balaton_evr.def: $(BUILD)/final.hash
+	@mkdir -p $(FINAL)
+	$(ORFS) $(FINAL_SETTINGS) do-finish > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
+	$(call save_stage,6_final,final)
+	cp $(RESULTS)/6_final.v $(FINAL)/balaton_evr.v
+	cp $(BUILD)/synth/balaton_evr.v $(FINAL)/balaton_evr.synth.v
+	FINAL=$(FINAL) FINAL_DB=$(BUILD)/final.odb RCX_DIR=$(RCX_DIR) $(LAYOUT_ENV) \
+	  $(call PNR_RUN,flow/final.tcl) > $(FINAL)/final.log 2>&1 || { tail -20 $(FINAL)/final.log; exit 1; }
+	cat $(FINAL)/timing_summary.txt
+	cp $(RESULTS)/6_final.def $@
+
+# GDS: the router's layout merged with the cells' and the SRAM's own GDS.
+# The merge draws pins on datatype 16 only, so they are copied to the
+# drawing layer too.
+gds: $(FINAL)/balaton_evr.gds
+
+$(FINAL)/balaton_evr.gds: $(FINAL)/balaton_evr.def
+	$(ORFS) do-gds > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
+	klayout -b -r scripts/gds_pins.py -rd input=$(RESULTS)/6_final.gds -rd output=$(FINAL)/pins.gds \
+	  > $(FINAL)/gds_pins.log 2>&1 || { cat $(FINAL)/gds_pins.log; exit 1; }
+	grep "^GDS:" $(FINAL)/gds_pins.log
+	mv $(FINAL)/pins.gds $@
+
+# Hand-off views
+# Each corner's Liberty is written in a session of its own, since a session
+# with several corners gives the fast view the slow clock-to-output times.
+VIEW_CORNERS := slow typical fast
+views: $(VIEWS)/balaton_evr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/balaton_evr.$(corner).lib) \
+       $(foreach mode,$(MODES),$(VIEWS)/balaton_evr.$(mode).sdc)
+	cp $(FINAL)/balaton_evr.gds $(FINAL)/balaton_evr.v $(VIEWS)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(FINAL)/balaton_evr.$(corner).spef) $(VIEWS)/
+	ls -l $(VIEWS)
+
+$(VIEWS)/balaton_evr.lef: $(FINAL)/balaton_evr.gds
+	@mkdir -p $(VIEWS)
+	FINAL_DB=$(BUILD)/final.odb LEF=$@ $(call PNR_RUN,scripts/write_lef.tcl) > $(VIEWS)/lef.log 2>&1 \
+	  || { tail -20 $(VIEWS)/lef.log; exit 1; }
+
+$(VIEWS)/balaton_evr.%.lib: $(FINAL)/balaton_evr.def
+	@mkdir -p $(VIEWS)
+	FINAL_DB=$(BUILD)/final.odb CORNER=$* SPEF=$(FINAL)/balaton_evr.$*.spef LIBERTY=$@ MODE_SDC=constraints/func.sdc \
+	  $(LAYOUT_ENV) $(call PNR_RUN,scripts/write_liberty.tcl) > $(VIEWS)/liberty_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/liberty_$*.log; exit 1; }
+
+$(VIEWS)/balaton_evr.%.sdc: $(FINAL)/balaton_evr.def constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	FINAL_DB=$(BUILD)/final.odb SPEF=$(FINAL)/balaton_evr.slow.spef MODE_SDC=constraints/$*.sdc SDC=$@ \
+	  $(LAYOUT_ENV) $(call PNR_RUN,scripts/write_mode_sdc.tcl) > $(VIEWS)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
+
+# Our own checks on the final layout
+# Each prints its figures and fails on a miss or when it cannot run. All of
+# them run before the target fails.
+CHECK_CORNERS := slow typical fast
+CHECK_ENV      = FINAL_DB=$(BUILD)/final.odb FINAL=$(FINAL) SETTINGS=flow/config.mk $(LAYOUT_ENV)
+CHECK_RESULT   = grep "^PASS\|^MISS\|^NOTE\|^FAIL" $(1) || { tail -3 $(1); false; }
+
+own-checks: $(FINAL)/balaton_evr.def
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  for mode in $(MODES); do \
+	    for check in clock_report clock_slew; do \
+	      log=$(CHECKS)/$$check.$$corner.$$mode.log; \
+	      CORNER=$$corner MODE=$$mode $(CHECK_ENV) $(call PNR_RUN,scripts/$$check.tcl) > $$log 2>&1 || status=1; \
+	      $(call CHECK_RESULT,$$log) || status=1; \
+	    done; \
+	  done; \
+	done; \
+	for check in hold_buffers utilization; do \
+	  $(CHECK_ENV) $(call PNR_RUN,scripts/$$check.tcl) > $(CHECKS)/$$check.log 2>&1 || status=1; \
+	  $(call CHECK_RESULT,$(CHECKS)/$$check.log) || status=1; \
+	done; \
+	FINAL_DB=$(BUILD)/final.odb CHAINS=$(CHECKS)/scan_chains.txt \
+	  $(call PNR_RUN,scripts/scan_chains.tcl) > $(CHECKS)/scan_chains.log 2>&1 || status=1; \
+	NETLIST=$(FINAL)/balaton_evr.v CHAINS=$(CHECKS)/scan_chains.txt WORK=$(CHECKS)/scan \
+	  SIM_FOUR_STATE="$(SIM_FOUR_STATE)" scripts/scan_flush.sh > $(CHECKS)/scan_flush.log 2>&1 || status=1; \
+	$(call CHECK_RESULT,$(CHECKS)/scan_flush.log) || status=1; \
+	NETLIST=$(FINAL)/balaton_evr.v WORK=$(CHECKS)/xcheck SIM_FOUR_STATE="$(SIM_FOUR_STATE)" \
+	  scripts/xcheck.sh > $(CHECKS)/xcheck.log 2>&1 || status=1; \
+	$(call CHECK_RESULT,$(CHECKS)/xcheck.log) || status=1; \
+	exit $$status
+
+# Each own check must fail on its bad input from tests/cases
+FAULTS = $(CHECKS)/faults
+EXPECT_MISS = if [ $$? -eq 0 ]; then echo "$(1) passed its bad input"; status=1; else echo "$(1) failed on its bad input, as it must"; fi
+
+check-cases: $(FINAL)/balaton_evr.def
+	@mkdir -p $(FAULTS)
+	@status=0; \
+	tests/cases/clock_spef_fault.sh $(FINAL)/balaton_evr.slow.spef $(FAULTS)/balaton_evr.slow.spef; \
+	CORNER=slow MODE=func $(CHECK_ENV) FINAL=$(FAULTS) $(call PNR_RUN,scripts/clock_report.tcl) > $(FAULTS)/clock_report.log 2>&1; \
+	$(call EXPECT_MISS,clock_report); \
+	CORNER=slow MODE=func MODE_SDC=tests/cases/clock_slew_limit.sdc $(CHECK_ENV) \
+	  $(call PNR_RUN,scripts/clock_slew.tcl) > $(FAULTS)/clock_slew.log 2>&1; \
+	$(call EXPECT_MISS,clock_slew); \
+	FINAL_DB=$(BUILD)/final.odb FAULTY_DB=$(FAULTS)/hold.odb $(call PNR_RUN,tests/cases/hold_buffer_fault.tcl) > $(FAULTS)/hold_fault.log 2>&1; \
+	$(CHECK_ENV) FINAL_DB=$(FAULTS)/hold.odb $(call PNR_RUN,scripts/hold_buffers.tcl) > $(FAULTS)/hold_buffers.log 2>&1; \
+	$(call EXPECT_MISS,hold_buffers); \
+	FINAL_DB=$(BUILD)/final.odb FAULTY_DB=$(FAULTS)/cells.odb $(call PNR_RUN,tests/cases/cell_area_fault.tcl) > $(FAULTS)/cell_fault.log 2>&1; \
+	$(CHECK_ENV) FINAL_DB=$(FAULTS)/cells.odb $(call PNR_RUN,scripts/utilization.tcl) > $(FAULTS)/utilization.log 2>&1; \
+	$(call EXPECT_MISS,utilization); \
+	tests/cases/scan_length_fault.sh $(CHECKS)/scan_chains.txt $(FAULTS)/scan_chains.txt; \
+	NETLIST=$(FINAL)/balaton_evr.v CHAINS=$(FAULTS)/scan_chains.txt WORK=$(FAULTS)/scan \
+	  SIM_FOUR_STATE="$(SIM_FOUR_STATE)" scripts/scan_flush.sh > $(FAULTS)/scan_flush.log 2>&1; \
+	$(call EXPECT_MISS,scan_flush); \
+	NETLIST=$(FINAL)/balaton_evr.v WORK=$(FAULTS)/xcheck SIM_FOUR_STATE="$(SIM_FOUR_STATE)" \
+	  scripts/xcheck.sh $$(cat tests/cases/xcheck_no_reset.plusargs) > $(FAULTS)/xcheck.log 2>&1; \
+	$(call EXPECT_MISS,xcheck); \
+	grep -h "^PASS\|^MISS\|^NOTE\|^FAIL" $(FAULTS)/*.log; \
+	exit $$status
+
+# Sign-off: the whole build from the checkout, the sign-off command, our checks
+signoff: gds
+	@status=0; \
+	signoff run signoff/balaton_evr.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

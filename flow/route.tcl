@@ -1,0 +1,33 @@
+# Before global routing: layer capacities and antenna values of the SRAM pins
+
+# Signals on met1 to met4, clocks on met3 and met4. The lower layers lose
+# most of their tracks to cell pins and the supply rails.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# The SRAM's LEF gives no gate area on its inputs, so the antenna check
+# would pass any wire into them. Each input pin gets the gate area that
+# sign-off assumes for a macro input, and antenna repair then protects it.
+set gate_area $::env(MACRO_INPUT_GATE_AREA)
+set pins 0
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] ne "BLOCK"} {
+      continue
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {![$mterm hasDefaultAntennaModel]} {
+        [$mterm createDefaultAntennaModel] addGateAreaEntry $gate_area
+        incr pins
+      }
+    }
+  }
+}
+puts "Route: antenna gate area of $gate_area um2 on $pins macro input pins"

@@ -1,0 +1,83 @@
+Runs
+====
+
+Setup figures are at ss_100C_1v60 with ideal clocks, in the functional mode
+unless the note says otherwise. Area is the die. Overflow counts overflowed
+gcell edges after the trial global route. No run has reached detailed
+routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Note
+   * - R01
+     - Synthesis
+     - -0.05 ns (estimate)
+     -
+     -
+     -
+     -
+     -
+     - Slice count set to 9
+   * - R02
+     - Trial route, trunk
+     - -3.79 ns
+     - -290 ns at placement
+     - not run
+     - 151,246
+     - not run
+     - 7.28 mm2
+     - First arrangement, 12 slices
+   * - R03
+     - Trial route
+     - -3.81 ns
+     - -908 ns
+     - not run
+     - 110,380
+     - not run
+     - 5.86 mm2
+     - Second arrangement as planned
+   * - R04
+     - Trial route
+     - -8.10 ns
+     - -1919 ns
+     - not run
+     - 62,147
+     - not run
+     - 6.93 mm2
+     - Routing channels from wire counts
+   * - R05
+     - Trial route
+     - -15.86 ns
+     - -1103 ns
+     - not run
+     - 17,539
+     - not run
+     - 6.93 mm2
+     - Unit borders kept in synthesis
+   * - R06
+     - Trial route
+     - -0.87 ns (+1.12 placed, +1.12 placed capture)
+     - -0.87 ns (0 placed)
+     - not run
+     - 9,889
+     - not run
+     - 6.87 mm2
+     - Timing repair after placement, reset trees
+   * - R07
+     - Trunk-only clock tree
+     - -
+     - -
+     - not run
+     - -
+     - not run
+     - 6.87 mm2
+     - clk_evt insertion 5.69 ns at ss
