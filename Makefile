@@ -10,7 +10,7 @@ THREADS ?= 8
 BUILD   := build/flow
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-FLOW_SDC  ?= constraints/func.sdc
+FLOW_SDC  ?= constraints/balaton_evr.sdc
 SDC_FILES := $(wildcard $(dir $(FLOW_SDC))*.sdc $(dir $(FLOW_SDC))*.tcl)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd

@@ -6,8 +6,10 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below was shown with a failing case, and the plan was
 fixed before the RTL was written. A second review of the plan, done the same
-way, added the findings R2-1 to R2-4. The test or run in the last column is
-the one that shows the fix.
+way, added the findings R2-1 to R2-4. The plan then changed: the slice count
+fell to 9, the floorplan moved to the alternative arrangement and ring frames
+are forwarded after two cycles. A third review of the changed plan added R3-1
+to R3-5. The test or run in the last column is the one that shows the fix.
 
 First review
 ------------
@@ -65,8 +67,9 @@ First review
        phase
      - serious
      - test_domain selects the one domain that captures
-     - Controller unit bench in every test_domain setting, and the at-speed
-       pattern simulation on the final netlist
+     - Controller unit bench in every test_domain setting, and the bench run
+       ``test=modes`` (the domain not selected gets no pulse). The at-speed
+       pattern simulation on the final netlist is not written yet
    * - DR-6
      - All slices fire in each of the last 10 window cycles. The last of 120
        records is written about 110 cycles after the window, so an early
@@ -170,3 +173,60 @@ Second review
        least 4 clk_ring cycles
      - Bench run ``test=resets``: a ring reset while a write is in
        clk_evt, every CHAN read back afterwards
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - With the slice logic in the north channel band, 0.88 mm2 of slice
+       cells (1.07 mm2 placed) go into a band of about 360 by 2915 um, 84 to
+       100% dense, while the orderer strip stays at about 27%
+     - serious
+     - Not fixed. The trial placement met timing with the band full, and
+       the trial route overflowed 14,941 gcell edges, most of them in the band
+       over columns 0 and 1. Keeping each slice's prefetch and port-0 logic in
+       the spare vertical channel beside its SRAM is the fix to try next
+     - Open. Trial placement and global route, run R08
+   * - R3-2
+     - An entry at 2^18 - 1 with coarse 15, a carry and width 255 keeps its
+       pin high until 2^18 + 274, while the 32-cycle drain closed the shot at
+       2^18 + 33. A CHAN write in closed met a live pulse, and the next shot's
+       overlap check could suppress its first entries
+     - serious
+     - The drain is 320 cycles, which covers the latest pulse's whole width
+       and its cut report
+     - Bench runs ``test=overlap`` and ``test=order`` (closing time)
+   * - R3-3
+     - All channels of a slice at coarse 15 and width 1 firing every cycle on
+       alternating halves: one permit fall cuts pulses of 19 or 20 match
+       cycles per slice, 180 cut records, and the queue of 128 peaks at 152
+     - serious
+     - The cut queue holds 256 records, and the specification derives the
+       bound from the delay range
+     - Bench run ``test=permit`` checks 72 cut records from one fall with no
+       drop. The 180-record case is derived, not simulated yet
+   * - R3-4
+     - At D = 12 the read side runs with a seen fill of 13, and the write
+       pointer it sees lags by up to three words, so the real fill reaches 16
+       and the writer overwrites the word being read
+     - moderate
+     - EB_CFG accepts 4 to 11, with the derivation in the specification
+     - Bench runs ``test=ring`` (12 refused) and ``test=relock`` (D = 11)
+   * - R3-5
+     - An ENTRY write performed just before evt_rst_n loses its acknowledge,
+       so the ring node answers with the error bit while the SRAM holds the
+       new word
+     - moderate
+     - Not changed in the design. The specification states the outcome
+       (answered as refused, may have taken effect, safe to repeat) and the
+       refusal window after the reset
+     - Bench run ``test=resets`` (evt reset during writes)

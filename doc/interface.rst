@@ -175,7 +175,7 @@ everything.
    * - 0x0008
      - EB_CFG
      - RW
-     - [3:0] fill D, 4 to 12, reset 8. Other values are refused
+     - [3:0] fill D, 4 to 11, reset 8. Other values are refused
    * - 0x0009
      - EB_STATUS
      - RO

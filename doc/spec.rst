@@ -170,7 +170,11 @@ pointers, so every word, commas included, takes the same time through it. The
 read side starts when the write side is running, the link is up and
 evt_pll_locked is high (after a two-flop synchronizer). It waits until it sees
 a fill of D words and then reads one word every cycle. D comes from EB_CFG
-(default 8) and is taken when the buffer starts.
+(default 8) and is taken when the buffer starts. D is 4 to 11. The read
+side sees the write pointer up to three words late (two synchronizer flops
+and one period of wire), so the largest fill it allows, D + 1 = 12, can be 15
+in fact, which is the most that 16 words hold before the writer reaches the
+word being read.
 
 The buffer is flushed and restarted, which again waits for a fill of D, when:
 
@@ -202,12 +206,15 @@ of W0. A start event word that follows the CRC word of a timestamp message by
 n words gives TS_START = ts + n, because both words take the same path.
 
 The window's last match cycle is 2^18 - 1. The shot then stays open for a
-drain of 32 more cycles, until the window count reaches 2^18 + 32, and enters
-closed in the first cycle after that in which the orderer reports its pipeline
-and both queues empty. The drain covers the latest possible pin cycle of a
-window entry (2^18 - 1 + 20), its cut report and its path into the orderer,
-so every record of the window is in the orderer before its empty flag is
-read. Log readback therefore always sees the final log.
+drain of 320 more cycles, until the window count reaches 2^18 + 320, and
+enters closed in the first cycle after that in which the orderer reports its
+pipeline and both queues empty. The latest pulse of a window starts at
+2^18 - 1 + 20 and, at width 255, ends at 2^18 + 274, and its cut report
+reaches the orderer a few cycles after its start. So when the shot closes,
+every pin is low, every channel's overlap state has run out and every record
+of the window is in the orderer before its empty flag is read. Log readback
+therefore always sees the final log, and a CHAN write in closed never meets a
+pulse.
 
 Queue slices
 ------------
@@ -319,11 +326,13 @@ one cycle by vernier and then by slice, both ascending, and appends them in
 that order to the fired queue, which holds at least 128 records. It stamps
 the offset from its own window count. Cut reports from the channel band are
 merged per slice and cycle into one cut record with an 8-bit channel mask and
-go into a separate cut queue of at least 128 records, in slice order within
-one cycle. One permit fall with
-every slice carrying one burst at eight different trims causes at most
-8 x SLICES = 72 cut records (96 at the plan's 12 slices), so the cut queue
-holds them all.
+go into a separate cut queue of 256 records, in slice order within one
+cycle. A permit fall cuts every accepted pulse that has not started: the
+output check sees the fall one cycle before the decision does, so a slice
+can have pulses pending from the 20 match cycles before that (delays up to
+16), at most one cut record for each. That is 20 x SLICES = 180 cut records
+over about 20 cycles, while the writer takes one a cycle, so the queue holds
+them all.
 
 A log writer takes one record per cycle, from the cut queue when it is not
 empty and otherwise from the fired queue, and writes it into the two log SRAMs
@@ -457,6 +466,14 @@ acknowledge has been low for 3 clk_ring cycles in a row, and the 4 cycles of
 ring_rst_n only have to clear the node's own pipeline. A rx reset of 4 cycles
 is longer than the two cycles that the read side's synchronizer needs.
 
+An access that clk_evt has already performed when evt_rst_n is asserted
+loses its acknowledge with the reset, so the ring node answers it with the
+error bit although an ENTRY write to the SRAM, whose contents survive the
+reset, may have taken effect. Software repeats a refused write, which is
+safe because every write is idempotent. After evt_rst_n rises, the node
+refuses accesses until it sees clk_evt alive again, for up to 2 clk_evt and
+3 clk_ring cycles (about 140 ns), and these refusals are not counted.
+
 No port accepts a transfer while the logic behind it is in reset. The SRAM
 contents survive every reset. Storage that is always written before it is
 read has no reset: the entries of the orderer's queues and of the elastic
@@ -513,17 +530,36 @@ Floorplan and clocking
 ----------------------
 
 The floorplan follows the data flow from the SRAMs north to the trigger pins.
-The 9 slice SRAMs stand in three columns of three at R0, slice s in column
-s / 3 and row s mod 3, with their control logic above each SRAM next to its
-port 1. The two log SRAMs are rotated and stacked in an east column above the
-PLL keep-out, with the orderer between them and the slice columns. The
-channel band runs along the north edge under the trigger pins, in channel
-order. The south band holds the timebase, interlock gate, register file and
-ring node, and the decoder sits in the south-west corner by the rx pins.
+The 9 slice SRAMs stand at R0 in three columns of three, slice s in column
+s / 3 and row s mod 3. The two log SRAMs stand side by side at R180 in a
+south band west of the keep-out, so that port 0 faces the orderer above them
+and port 1 faces the register file below. The channels inside the slice
+array carry wires only: a soft blockage keeps logic out of them, and each
+slice's control logic is placed in the channel band along the north edge,
+next to its eight channels. The orderer takes the strip east of the slice
+array above the keep-out, and the south band holds the timebase, interlock
+gate, register file and ring node, with the decoder in the south-west corner
+by the rx pins.
 
-Utilization is standard-cell area over the placeable core, which is the core
-less the SRAMs with 10 um halos and less the keep-out. The outline is the one
-that puts the measured cell area, with scan flops, at 55%, at 1.25 to 1. The
+The channels are sized from the wires that cross them, at about 2.0 tracks
+per micron across a vertical channel (met2 and met4) and 2.9 along a row
+channel (met1 and met3), used to 80%. About 550 wires cross the row-0 line
+(port 1 of the six upper SRAMs at 42 wires each, port 0 and the configuration
+buses), which needs 340 um of vertical channel, and the array gives 460 um
+(west 60, two of 200). A row channel carries about 120 wires and needs 52 um
+(60 given), and the channel between the log SRAMs and row 2 carries about 150
+and needs 65 um (80 given). This arrangement is the plan's alternative. The
+first one, with the log SRAMs in an east column and slice logic between the
+SRAM rows, overflowed global routing by 151,246 tracks (run R02).
+
+Utilization is standard-cell area over the area open to the placer, which is
+the core less the SRAMs with 10 um halos, less the wire channels and less the
+keep-out. The outline is the one that puts the measured cell area, with scan
+flops, at 55% of that area, at 1.25 to 1. Over the plan's placeable core,
+which still counts the 0.99 mm2 of wire channels, the cells fill 38% at the
+floorplan and 46% after placement (run R08). The
+outline grew from the 5.86 mm2 of the plan's rule to 6.80 mm2 (2915 by
+2334 um) to make room for the channels, within the 7 mm2 limit. The
 keep-out is one sixth of each side in the south-east corner and holds no
 cells, no routing and no grid.
 

@@ -6,7 +6,7 @@ package evr_model_pkg;
   localparam int CHANNELS    = 8 * SLICES;
   localparam int ENTRIES     = 512;
   localparam int WINDOW      = 1 << 18;
-  localparam int DRAIN       = 32;
+  localparam int DRAIN       = 320;
   localparam int LOG_DEPTH   = 512;
   localparam int QUEUE_DEPTH = 128;
   localparam int PIN_LATENCY = 4;
@@ -615,6 +615,8 @@ package evr_model_pkg;
         REGION_CTRL:
           if (!write)
             return 0;
+          else if (data[0] && data[1])
+            return 1;
           else if (data[0])
             return state == STATE_ARMED || state == STATE_OPEN;
           else if (data[1])
@@ -622,7 +624,7 @@ package evr_model_pkg;
           else
             return 0;
         REGION_EB_CFG:
-          return write && (data[3:0] < 4 || data[3:0] > 12);
+          return write && (data[3:0] < 4 || data[3:0] > 11);
         REGION_CHAN:
           return write && state == STATE_OPEN;
         REGION_ENTRY:

@@ -266,7 +266,8 @@ module evr_event_orderer #(
     .GROUP        (SLICES),
     .WIDTH        (4),
     .TABLE_WIDTH  (8),
-    .SHARED_WIDTH (19)
+    .SHARED_WIDTH (19),
+    .LANE_DEPTH   (16)
   ) u_cut_queue (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -1,4 +1,4 @@
-// A 128-entry record queue in 16 lanes of eight, with entry i in lane i mod 16,
+// A record queue in 16 lanes of LANE_DEPTH entries, with entry i in lane i mod 16,
 // so a compacted group of up to GROUP records lands in distinct lanes once it is
 // rotated by the write pointer. Each record names a table row in its low four
 // bits, and each lane fetches that row after the rotation, because that costs
@@ -8,7 +8,8 @@ module evr_lane_queue #(
   parameter int GROUP        = 12,
   parameter int WIDTH        = 10,
   parameter int TABLE_WIDTH  = 16,
-  parameter int SHARED_WIDTH = 18
+  parameter int SHARED_WIDTH = 18,
+  parameter int LANE_DEPTH   = 8
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,
@@ -22,8 +23,10 @@ module evr_lane_queue #(
   output logic [4:0]                                dropped
 );
 
-  localparam int LANES = 16;
-  localparam int DEPTH = 128;
+  localparam int LANES    = 16;
+  localparam int ROW_BITS = $clog2(LANE_DEPTH);
+  localparam int PTR_BITS = 4 + ROW_BITS;
+  localparam int DEPTH    = LANES * LANE_DEPTH;
   localparam int ENTRY_WIDTH = SHARED_WIDTH + TABLE_WIDTH + WIDTH;
 
   function automatic logic [4:0] thermometer_count(input logic [GROUP-1:0] thermometer);
@@ -37,9 +40,9 @@ module evr_lane_queue #(
     return count;
   endfunction
 
-  logic [7:0] free_q;
-  logic [6:0] write_ptr_q;
-  logic [6:0] read_ptr_q;
+  logic [PTR_BITS:0]   free_q;
+  logic [PTR_BITS-1:0] write_ptr_q;
+  logic [PTR_BITS-1:0] read_ptr_q;
 
   // Room and drops
   logic [GROUP-1:0] accept;
@@ -47,7 +50,7 @@ module evr_lane_queue #(
   logic [4:0]       accepted;
 
   for (genvar k = 0; k < GROUP; k++) begin : g_room
-    assign accept[k] = in_valid[k] & (free_q > 8'(k));
+    assign accept[k] = in_valid[k] & (free_q > (PTR_BITS+1)'(k));
   end
 
   assign offered  = thermometer_count(in_valid);
@@ -61,7 +64,7 @@ module evr_lane_queue #(
   logic [WIDTH-1:0]       lane_data   [LANES];
   logic [TABLE_WIDTH-1:0] lane_table  [LANES];
   logic [LANES-1:0]       lane_write;
-  logic [2:0]             lane_row    [LANES];
+  logic [ROW_BITS-1:0]    lane_row    [LANES];
 
   for (genvar p = 0; p < LANES; p++) begin : g_slot
     if (p < GROUP) begin : g_used
@@ -82,7 +85,7 @@ module evr_lane_queue #(
     assign lane_write[lane] = slot_accept[position];
     assign lane_data[lane]  = slot_data[position];
     assign lane_table[lane] = table_row[lane_data[lane][3:0]];
-    assign lane_row[lane]   = 3'((write_ptr_q + 7'(position)) >> 4);
+    assign lane_row[lane]   = ROW_BITS'((write_ptr_q + PTR_BITS'(position)) >> 4);
   end
 
   // Storage
@@ -100,17 +103,17 @@ module evr_lane_queue #(
   // Pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_q      <= 8'(DEPTH);
+      free_q      <= (PTR_BITS+1)'(DEPTH);
       write_ptr_q <= '0;
       read_ptr_q  <= '0;
     end else begin
-      free_q      <= free_q - 8'(accepted) + 8'(pop);
-      write_ptr_q <= write_ptr_q + 7'(accepted);
-      read_ptr_q  <= read_ptr_q + 7'(pop);
+      free_q      <= free_q - (PTR_BITS+1)'(accepted) + (PTR_BITS+1)'(pop);
+      write_ptr_q <= write_ptr_q + PTR_BITS'(accepted);
+      read_ptr_q  <= read_ptr_q + PTR_BITS'(pop);
     end
   end
 
-  assign nonempty = ~free_q[7];
+  assign nonempty = ~free_q[PTR_BITS];
   assign head     = entry[read_ptr_q];
 
 endmodule

@@ -167,7 +167,7 @@ module evr_register_file #(
   assign is_log       = access_addr[15:10] == 6'b010000;
 
   assign csr_writable = (access_addr[3:0] == REG_CTRL) | (access_addr[3:0] == REG_EB_CFG);
-  assign depth_valid  = (access_wdata[3:0] >= 4'd4) & (access_wdata[3:0] <= 4'd12);
+  assign depth_valid  = (access_wdata[3:0] >= 4'd4) & (access_wdata[3:0] <= 4'd11);
 
   assign static_refuse = ~(is_csr | is_chan | is_entry | is_log)
                        | (access_write & is_csr & ~csr_writable)

@@ -30,7 +30,7 @@ module evr_timebase (
   localparam logic [1:0] STATE_OPEN   = 2'd2;
   localparam logic [1:0] STATE_CLOSED = 2'd3;
 
-  localparam logic [19:0] DRAIN_END = 20'd262176;
+  localparam logic [19:0] DRAIN_END = 20'd262464;
 
   // Word decode
   logic timestamp_word;

@@ -98,3 +98,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "The scan chains are stitched in the layout flow. The RTL leaves scan_in unread and ties scan_out low."
+
+# Testbench run of the test modes. It is not a bench run because the gate-level runs hold
+# scan_en low, and the final netlist shifts its chains where the RTL runs its function.
+[[extra_bench]]
+top = "balaton_evr_tb"
+files = ["model/evr_model_pkg.sv", "tb/evr_scoreboard.sv", "tb/evr_stream_driver.sv", "tb/evr_ring_master.sv", "tb/evr_pin_monitor.sv", "tb/balaton_evr_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=modes"]
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "evr_event_orderer"
+text = ["return sum[16] ? '1 : sum[15:0];"]
+reason = "LOG_DROP saturation. ARM clears both counts, and one shot drops at most 9 x 512 fired records and 8 x 9 x 512 cut records, below 65535."
+
+[[coverage.exclude]]
+module = "evr_register_file"
+text = ["end else if (order_sum[16]) begin"]
+reason = "ORDER_ERR saturation. ARM clears the count, and one shot skips at most 9 x 512 entries, below 65535."
+
+[[coverage.exclude]]
+module = "evr_ring_node"
+text = ["default: node_state <= NODE_IDLE;"]
+reason = "The node state has three values in two bits, and only reset and the three named states assign it."

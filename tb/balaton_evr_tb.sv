@@ -73,8 +73,14 @@ module balaton_evr_tb;
     .rx_k    (rx_k)
   );
 
+  // The ring master follows scan_clk while the ring node captures on it
+  logic ring_master_on_scan;
+  logic ring_master_clock;
+
+  assign ring_master_clock = ring_master_on_scan ? scan_clk : clk_ring;
+
   evr_ring_master ring (
-    .clk_ring       (clk_ring),
+    .clk_ring       (ring_master_clock),
     .ring_in_data   (ring_in_data),
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
@@ -137,24 +143,34 @@ module balaton_evr_tb;
     end
   end
 
+  // scan_clk stops low, after a whole period, while scan_clock_run is clear
+  bit scan_clock_run;
+
   initial begin
     scan_clk = 1'b0;
     #13;
     forever begin
-      scan_clk = 1'b1;
-      #(scan_period / 2);
-      scan_clk = 1'b0;
+      if (scan_clock_run) begin
+        scan_clk = 1'b1;
+        #(scan_period / 2);
+        scan_clk = 1'b0;
+      end
       #(scan_period / 2);
     end
   end
 
-  // Resets, permits and lock change only here, in the middle of a cycle of their own
-  // clock. Tests set the requests right after a rising edge.
+  // Resets, permits, lock and the test pins change only here, in the middle of a cycle
+  // of their own clock (clk_evt for the test pins). Tests set the requests right after a
+  // rising edge.
   logic       evt_reset_request;
   logic       rx_reset_request;
   logic       ring_reset_request;
   logic       lock_request;
   logic [7:0] permit_request;
+  logic       test_mode_request;
+  logic       scan_en_request;
+  logic [1:0] test_domain_request;
+  logic       ring_master_scan_request;
 
   initial begin
     evt_reset_request  = 1'b1;
@@ -171,12 +187,21 @@ module balaton_evr_tb;
     test_mode          = 1'b0;
     test_domain        = 2'd0;
     scan_in            = '0;
+    scan_en_request          = 1'b0;
+    test_mode_request        = 1'b0;
+    test_domain_request      = 2'd0;
+    ring_master_scan_request = 1'b0;
+    ring_master_on_scan      = 1'b0;
   end
 
   always @(negedge clk_evt) begin
-    evt_rst_n      <= !evt_reset_request;
-    evt_pll_locked <= lock_request;
-    ilk_permit     <= permit_request;
+    evt_rst_n           <= !evt_reset_request;
+    evt_pll_locked      <= lock_request;
+    ilk_permit          <= permit_request;
+    test_mode           <= test_mode_request;
+    scan_en             <= scan_en_request;
+    test_domain         <= test_domain_request;
+    ring_master_on_scan <= ring_master_scan_request;
   end
 
   always @(negedge clk_rx)
@@ -184,6 +209,14 @@ module balaton_evr_tb;
 
   always @(negedge clk_ring)
     ring_rst_n <= !ring_reset_request;
+
+  // While no clock reaches the ring node its outputs must hold
+  bit ring_frozen;
+
+  always @(ring_out_valid or ring_out_data)
+    if (ring_frozen)
+      report_error($sformatf("ring_out changes to %b %02h while the ring node has no clock",
+                             ring_out_valid, ring_out_data));
 
   // Tests and the tasks they share; class methods keep the simulator from
   // inlining every task at every call
@@ -981,6 +1014,13 @@ module balaton_evr_tb;
       stream.send(words);
       errors += 2;
       stream.idle_words(20);
+
+      // An other K word outside a message is not an error
+      words.delete();
+      words.push_back(evr_stream::other_k());
+      words.push_back(evr_stream::idle());
+      stream.send(words);
+      stream.idle_words(20);
       check_link(errors, losses, "after bad messages");
 
       // A valid shot-window message outside armed changes nothing
@@ -1063,6 +1103,37 @@ module balaton_evr_tb;
       wait_running();
       check_restart(restarts, "after the link fell and came back");
       check_link(errors, losses, "after link-up");
+
+      // The decoder is still in reset at the first clk_rx edge after rx_rst_n rises, so
+      // the comma sampled there does not count. Three more leave the link down.
+      read_restarts(restarts, fill);
+      stream.comma_period = 0;
+      @(posedge clk_rx);
+      rx_reset_request = 1'b1;
+      repeat (4)
+        @(posedge clk_rx);
+      rx_reset_request = 1'b0;
+      stream.push(evr_stream::comma());
+      losses++;
+      for (int i = 0; i < 3; i++) begin
+        repeat (19)
+          stream.push(evr_stream::idle());
+        stream.push(evr_stream::comma());
+      end
+      stream.drain();
+      link_state(0, "after a comma at the first edge after rx_rst_n and three more");
+
+      // rx_rst_n clears the three commas counted so far, well within 255 words of the last
+      pulse_rx_reset(4);
+      stream.idle_words(8);
+      stream.push(evr_stream::comma());
+      stream.drain();
+      link_state(0, "after three commas, rx_rst_n and one comma");
+
+      stream.comma_period = 16;
+      wait_running();
+      check_restart(restarts, "after rx_rst_n with the link up");
+      check_link(errors, losses, "after two resets of clk_rx");
     endtask
 
     task expect_refused(bit write, logic [15:0] address, logic [31:0] data = '0);
@@ -1163,7 +1234,7 @@ module balaton_evr_tb;
       ring_frame_t   frame;
       logic [31:0]   value;
       bit            got;
-      int            bad_fill[$] = '{0, 1, 2, 3, 13, 14, 15};
+      int            bad_fill[$] = '{0, 1, 2, 3, 12, 13, 14, 15};
 
       wait_running();
 
@@ -1176,7 +1247,7 @@ module balaton_evr_tb;
         expect_refused(1, ADDR_EB_CFG, bad_fill[i]);
       expect_taken(1, ADDR_EB_CFG, 4);
       expect_taken(0, ADDR_EB_CFG);
-      expect_taken(1, ADDR_EB_CFG, 12);
+      expect_taken(1, ADDR_EB_CFG, 11);
       expect_taken(0, ADDR_EB_CFG);
       expect_taken(1, ADDR_EB_CFG, 8);
       expect_taken(1, chan_address(CHANNELS - 1), 32'hFFFF_FFFF);
@@ -1364,6 +1435,12 @@ module balaton_evr_tb;
       wait_running();
       for (int c = 0; c < 24; c++)
         model.channel[c] = make_channel(3, c < 16 ? 15 : 0, fines[c % 8], 0);
+
+      // Every slice opens with an entry at offset 0, which matches in W0 itself. Slices 3
+      // and up have no channel enabled, so theirs only give records.
+      for (int s = 0; s < SLICES; s++)
+        model.add(s, make_entry(0, 10 * s, 8'h80));
+
       for (int s = 0; s < 3; s++) begin
         offset = 600 + s;
         for (int j = 0; j < 5; j++)
@@ -1376,7 +1453,7 @@ module balaton_evr_tb;
             offset += 23;
           end
       end
-      model.entry[0][0] = make_entry(600, 50, 8'h01);
+      model.entry[0][1] = make_entry(600, 50, 8'h01);
       model.shot_number = 2;
       model.predict();
       load_channels(model);
@@ -1389,7 +1466,7 @@ module balaton_evr_tb;
       read_reg(ADDR_ORDER_ERR, order_err);
       board.compare_pulses(model, pins.pulses, w0_edge, pins.epoch);
       board.compare_counts(model, log_count, log_drop, order_err);
-      check_value("pulses compared", board.compared_pulses, 120);
+      check_value("pulses compared", board.compared_pulses, 123);
     endtask
 
     // DR-3: permits that fall while pulses wait in their coarse delay. CHAN cannot change
@@ -1534,6 +1611,21 @@ module balaton_evr_tb;
       wait_count(model.last_pin_cycle + 10);
       board.compare_pulses(model, pins.pulses, w0_edge, pins.epoch);
       check_value("pulses compared across the disturbances", board.compared_pulses, 32);
+
+      // Sixteen lock drops of different lengths restart the buffer at many write
+      // positions, at the largest D. Each one is exactly one restart.
+      write_reg(ADDR_EB_CFG, 11);
+      read_restarts(restarts, fill);
+      for (int length = 20; length < 36; length++) begin
+        @(posedge clk_evt);
+        lock_request = 1'b0;
+        repeat (length)
+          @(posedge clk_evt);
+        lock_request = 1'b1;
+        repeat (60)
+          @(posedge clk_evt);
+      end
+      check_restart(restarts + 15, "after sixteen lock drops");
     endtask
 
     // Skipped offsets, list ends, a full fired queue and a full log
@@ -1600,6 +1692,121 @@ module balaton_evr_tb;
         $display("fired queue overflow: %0d of %0d burst records logged", burst_logged, 20 * SLICES);
     endtask
 
+    // Test modes. The chains are stitched in the layout flow, so in the RTL a flop that
+    // receives a capture pulse runs its function once, and the elastic buffer counts the
+    // pulses of its two sides. Mode and domain change only while scan_clk is stopped low.
+
+    task stop_scan_clock();
+      scan_clock_run = 1'b0;
+      #(scan_period);
+    endtask
+
+    // The test pins follow their requests at the next fall of clk_evt
+    task set_test_pins(logic mode, logic shift, logic [1:0] domain);
+      @(posedge clk_evt);
+      test_mode_request   = mode;
+      scan_en_request     = shift;
+      test_domain_request = domain;
+      @(negedge clk_evt);
+    endtask
+
+    // Entry and exit both fall in the middle of a clk_evt cycle, so clk_rx and clk_evt
+    // lose the same number of edges
+    task enter_test_mode(logic [1:0] domain);
+      stop_scan_clock();
+      set_test_pins(1'b0, 1'b1, domain);
+      set_test_pins(1'b1, 1'b1, domain);
+      repeat (4)
+        @(posedge clk_evt);
+    endtask
+
+    task leave_test_mode();
+      set_test_pins(1'b0, 1'b1, test_domain);
+      set_test_pins(1'b0, 1'b0, test_domain);
+      scan_clock_run = 1'b1;
+    endtask
+
+    // One capture, then shift again. The fast pulses come 10 and 11 cycles after scan_en
+    // falls. scan_clk runs in every capture, and only the ring node at test_domain 0 may
+    // take it.
+    task capture();
+      set_test_pins(1'b1, 1'b0, test_domain);
+      scan_clock_run = 1'b1;
+      repeat (24)
+        @(posedge clk_evt);
+      stop_scan_clock();
+      set_test_pins(1'b1, 1'b1, test_domain);
+      repeat (4)
+        @(posedge clk_evt);
+    endtask
+
+    // Three captures in a fast domain while the ring master sends frames for another
+    // node. The ring node gets neither clk_ring nor scan_clk.
+    task captures_in(logic [1:0] domain);
+      byte unsigned bytes[8];
+      bit           done;
+      ring.expect_quiet("before test mode");
+      ring.request_bytes(0, ADDR_ID, '0, bytes);
+      bytes[0] = 8'd1;
+      done     = 0;
+      enter_test_mode(domain);
+      ring_frozen = 1;
+      fork
+        begin
+          repeat (3)
+            capture();
+          done = 1;
+        end
+        while (!done)
+          ring.send_frame(bytes);
+      join
+      ring_frozen = 0;
+      leave_test_mode();
+    endtask
+
+    task test_modes();
+      logic [31:0] value;
+      int          restarts;
+      int          seen_restarts;
+      int          fill;
+
+      wait_running();
+      read_restarts(restarts, fill);
+
+      // clk_rx captures: six words written and none read, so the fill leaves D + 1
+      captures_in(2'd1);
+      wait_running();
+      ring.expect_quiet("after captures at clk_rx");
+      check_restart(restarts, "after three captures at clk_rx");
+      restarts++;
+
+      // clk_evt captures: six words read and none written
+      captures_in(2'd2);
+      wait_running();
+      ring.expect_quiet("after captures at clk_evt");
+      check_restart(restarts, "after three captures at clk_evt");
+      restarts++;
+
+      // Ring node captures on scan_clk, so frames for other nodes pass as in functional
+      // mode. The fast domains stay stopped and the buffer keeps its fill.
+      enter_test_mode(2'd0);
+      ring_master_scan_request = 1'b1;
+      set_test_pins(1'b1, 1'b0, 2'd0);
+      scan_clock_run = 1'b1;
+      check_forward(8'd1, CMD_READ);
+      check_forward(8'd3, CMD_WRITE | CMD_RESPONSE);
+      stop_scan_clock();
+      ring_master_scan_request = 1'b0;
+      set_test_pins(1'b1, 1'b1, 2'd0);
+      leave_test_mode();
+      ring.wait_cycles(10);
+      read_restarts(seen_restarts, fill);
+      check_value("buffer restarts after captures at the ring node", seen_restarts, restarts);
+
+      // Functional again
+      check_forward(8'd2, CMD_READ);
+      read_reg(ADDR_ID, value);
+    endtask
 
     task run();
       if (test_name == "reset_min")
@@ -1617,6 +1824,7 @@ module balaton_evr_tb;
         "permit":    test_permit();
         "relock":    test_relock();
         "order":     test_order();
+        "modes":     test_modes();
         default:     report_error($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -1640,6 +1848,8 @@ module balaton_evr_tb;
 
     error_count     = 0;
     evt_slip_cycles = 0;
+    scan_clock_run  = 1;
+    ring_frozen     = 0;
     period_ns       = 9.09;
     seed            = 1;
     test_name       = "workload";
@@ -1665,6 +1875,7 @@ module balaton_evr_tb;
       "relock":    watchdog_us = 1000;
       "permit":    watchdog_us = 3500;
       "order":     watchdog_us = 5000;
+      "modes":     watchdog_us = 300;
       default:     watchdog_us = 4000;
     endcase
 
