@@ -210,10 +210,12 @@ Third review
        alternating halves: one permit fall cuts pulses of 19 or 20 match
        cycles per slice, 180 cut records, and the queue of 128 peaks at 152
      - serious
-     - The cut queue holds 256 records, and the specification derives the
-       bound from the delay range
-     - Bench run ``test=permit`` checks 72 cut records from one fall with no
-       drop. The 180-record case is derived, not simulated yet
+     - Not fixed. A queue of 256 records cost 6,700 cells and took the
+       outline to 7.12 mm2, over the 7 mm2 limit, so the queue stays at 128
+       and the specification states the bound and that LOG_DROP counts the
+       drops of the worst case
+     - Open. Bench run ``test=permit`` checks 72 cut records from one fall
+       with no drop. The 180-record case is derived, not simulated
    * - R3-4
      - At D = 12 the read side runs with a seen fill of 13, and the write
        pointer it sees lags by up to three words, so the real fill reaches 16

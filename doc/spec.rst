@@ -326,13 +326,16 @@ one cycle by vernier and then by slice, both ascending, and appends them in
 that order to the fired queue, which holds at least 128 records. It stamps
 the offset from its own window count. Cut reports from the channel band are
 merged per slice and cycle into one cut record with an 8-bit channel mask and
-go into a separate cut queue of 256 records, in slice order within one
-cycle. A permit fall cuts every accepted pulse that has not started: the
-output check sees the fall one cycle before the decision does, so a slice
-can have pulses pending from the 20 match cycles before that (delays up to
-16), at most one cut record for each. That is 20 x SLICES = 180 cut records
-over about 20 cycles, while the writer takes one a cycle, so the queue holds
-them all.
+go into a separate cut queue of 128 records, in slice order within one
+cycle. One permit fall with every slice carrying one burst at eight different
+trims causes at most 8 x SLICES = 72 cut records, so the queue holds them
+all. The worst case is larger: the output check sees a fall one cycle before
+the decision does, so a slice that fires every cycle at delays up to 16 can
+have pulses of 20 match cycles pending, one cut record each, 180 records
+over about 20 cycles. The queue then drops up to about 50 of them, which
+LOG_DROP counts, so software knows that the log is incomplete. A queue of
+256 records would hold them but costs about 6,700 cells, which takes the
+outline over 7 mm2.
 
 A log writer takes one record per cycle, from the cut queue when it is not
 empty and otherwise from the fired queue, and writes it into the two log SRAMs

@@ -267,7 +267,7 @@ module evr_event_orderer #(
     .WIDTH        (4),
     .TABLE_WIDTH  (8),
     .SHARED_WIDTH (19),
-    .LANE_DEPTH   (16)
+    .LANE_DEPTH   (8)
   ) u_cut_queue (
     .clk       (clk),
     .rst_n     (rst_n),

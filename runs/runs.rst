@@ -81,3 +81,12 @@ routing, so there is no DRC count yet.
      - not run
      - 6.87 mm2
      - clk_evt insertion 5.69 ns at ss
+   * - R08
+     - Trial route
+     - -0.18 ns (+1.05 placed, +1.05 placed capture)
+     - -0.20 ns (0 placed)
+     - not run
+     - 8,257
+     - not run
+     - 6.80 mm2
+     - Layout constraints, 320-cycle drain, 78,276 cells
