@@ -166,8 +166,9 @@ early: $(BUILD)/place.def
 # the floorplan check, for every landing
 ci-flow: grt check check_faults early
 
+# The test command: the bench on the RTL, its coverage and the mutants
 test:
-	signoff run signoff/balaton_evr.toml --only lock,design,bench
+	signoff run signoff/balaton_evr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/test
 
 clean:
 	rm -rf $(BUILD)
