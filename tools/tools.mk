@@ -16,3 +16,6 @@ PNR_RUN = $(PNR_EXE) -threads $(THREADS) -no_splash -exit $(1)
 
 # The stock flow runs every stage in the place and route tool
 export OPENROAD_EXE := $(PNR_EXE)
+
+# Testbench runs of tests/bench.mk: file list, top and plusargs are added
+SIM_CMD = $(SIM_EXE) sim --timescale 1ns/1ps --threads 1
