@@ -172,3 +172,6 @@ test:
 
 clean:
 	rm -rf $(BUILD)
+
+# Clock trees, routing, final layout, views and our own checks
+include flow/backend.mk

@@ -2,10 +2,14 @@
 include = "signoff/balaton_evr.limits.toml"
 design = "design.json"
 
+# The flow's build folder, which make's BUILD may move
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/final/balaton_evr.synth.v"
-def = "build/flow/final/balaton_evr.def"
-gds = "build/flow/final/balaton_evr.gds"
+synth = "$build/final/balaton_evr.synth.v"
+def = "$build/final/balaton_evr.def"
+gds = "$build/final/balaton_evr.gds"
 
 # Modes, functional first
 [[mode]]
