@@ -1,6 +1,4 @@
-# Back end of balaton_evr: clock trees, routing, final layout, hand-off views
-# and our own checks. Each stage continues from the one before in build/flow
-# and keeps its database there with a DEF beside it.
+# Back end of balaton_evr, from the placed layout to GDS, views and our own checks
 
 include tools/sim.mk
 include tools/equiv.mk
@@ -14,15 +12,14 @@ CHECKS      := $(BUILD)/checks
 LIB_TYPICAL := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 LIB_FAST    := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_COPY   := $(BUILD)/lib/$(notdir $(SRAM_LIB))
-SRAM_GDS    := $(SRAM_DIR)/gds/$(SRAM).gds
 RCX_DIR     := $(PDK_ROOT)/sky130A/libs.tech/openlane
 LAYOUT_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) BACKEND_SDC=$(abspath $(BACKEND_SDC)) \
                LIB_SLOW=$(STD_LIB_SLOW) LIB_TYPICAL=$(LIB_TYPICAL) LIB_FAST=$(LIB_FAST) \
                SRAM_LIB=$(SRAM_COPY)
 
 # Clock trees
-# Trunk and branch delays are built by flow/cts.tcl and flow/post_cts.tcl.
-# Timing is repaired after the constraints are read again with the tree.
+# The first delay cell ahead of a tap gives about 0.34 ns at the slow corner,
+# since it drives the tap's large inverter.
 CTS_SETTINGS = \
   PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
@@ -31,7 +28,7 @@ CTS_SETTINGS = \
   CTS_TRUNK_CELL=sky130_fd_sc_hd__clkinv_16 \
   CTS_TRUNK_BUFFER=sky130_fd_sc_hd__clkbuf_16 \
   CTS_TRUNK_SPACING=1200 \
-  CTS_TRUNK_LEVELS=5 \
+  CTS_TRUNK_LEVELS=6 \
   CTS_TRUNK_SHIFT=600 \
   CTS_CONTROLLER_BUFFER=sky130_fd_sc_hd__clkbuf_4 \
   CTS_TAP_DELAY_CELL=sky130_fd_sc_hd__clkbuf_4 \
@@ -44,12 +41,15 @@ CTS_SETTINGS = \
   SETUP_SLACK_MARGIN=0
 
 # Global and detailed routing, antenna repair, filler cells
+# Setup is repaired to 0.3 ns on the global routes, because the extracted
+# layout has lost about that much on the same paths.
 MACRO_INPUT_GATE_AREA := 0.06
 ROUTE_SETTINGS = \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl \
+  ROUTE_LAYER_ADJUSTMENT="met1 0.45 met2 0.35 met3 0.1 met4 0.1" \
   MACRO_INPUT_GATE_AREA=$(MACRO_INPUT_GATE_AREA) \
   HOLD_SLACK_MARGIN=0.1 \
-  SETUP_SLACK_MARGIN=0 \
+  SETUP_SLACK_MARGIN=0.3 \
   MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
   MAX_REPAIR_ANTENNAS_ITER_DRT=5
 
@@ -57,6 +57,7 @@ ROUTE_SETTINGS = \
 # since flow/final.tcl extracts each corner with sign-off's rules.
 FINAL_SETTINGS = \
   USE_FILL=1 \
+  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/fill_keepout.tcl \
   RCX_RULES=
 
 .PHONY: cts route final gds views own-checks check-cases signoff
@@ -72,7 +73,7 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 
 $(BUILD)/cts.hash:   HASHED = $(BUILD)/place.hash $(BUILD)/cts.settings flow/cts.tcl flow/post_cts.tcl $(SDC_FILES)
 $(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl
-$(BUILD)/final.hash: HASHED = $(BUILD)/route.hash $(BUILD)/final.settings flow/final.tcl scripts/gds_pins.py
+$(BUILD)/final.hash: HASHED = $(BUILD)/route.hash $(BUILD)/final.settings flow/fill_keepout.tcl flow/final.tcl scripts/gds_pins.py
 
 $(BUILD)/cts.hash:   $(BUILD)/place.def $(BUILD)/cts.settings
 $(BUILD)/route.hash: $(BUILD)/cts.def $(BUILD)/route.settings

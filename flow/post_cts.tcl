@@ -18,9 +18,8 @@ proc output_of {inst} {
 }
 
 # Constraints with the built tree, so that the port budgets count from its
-# mean arrival. The mode pins stay free, as in the flow's constraints.
+# mean arrival
 set ::clock_tree_built 1
-unset_case_analysis [get_ports {test_mode scan_en}]
 source $::env(BACKEND_SDC)
 estimate_parasitics -placement
 
@@ -168,12 +167,37 @@ set scan_spread [balance "scan_clk trees" $branches $::env(CTS_SCAN_DELAY_CELL) 
 
 unset_case_analysis [get_ports {test_mode scan_en}]
 source $::env(BACKEND_SDC)
-foreach cell $delay_cells {
-  set_dont_touch [plain_name $cell]
-  set_dont_touch [plain_name [[output_of $cell] getNet]]
-}
 puts [format "Clock tree: %d delay cells, tap spread %.3f ns, scan tree spread %.3f ns" \
   [llength $delay_cells] $tap_spread $scan_spread]
+
+# The trees stay as balanced through every repair, which would otherwise
+# trade their skew for setup slack on near misses
+set held 0
+set seen [dict create]
+foreach port {clk_evt clk_rx clk_ring scan_clk} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {__(clk)?(bufbuf|buf|bufinv|inv|invlp|dlybuf\w*)_\d+$|__s?dlclkp_|__or2_} $cell]} {
+        continue
+      }
+      set output [[output_of $inst] getNet]
+      if {[dict exists $seen $output]} {
+        continue
+      }
+      dict set seen $output 1
+      $inst setDoNotTouch 1
+      $output setDoNotTouch 1
+      lappend pending $output
+      incr held
+    }
+  }
+}
+puts "Clock tree: $held cells of the clock trees held through repair"
 
 # Repair at both corners
 detailed_placement

@@ -4,10 +4,9 @@
 # most of their tracks to cell pins and the supply rails.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The SRAM's LEF gives no gate area on its inputs, so the antenna check
 # would pass any wire into them. Each input pin gets the gate area that
