@@ -14,6 +14,15 @@ set trigger_clock clk_evt
 set ring_clock clk_ring
 source [file join $constraints_dir ports.tcl]
 
+# Ring ports in capture
+# In capture the ring node runs on scan_clk, so its ports carry the same
+# budgets against scan_clk too, and layout repairs their hold there as well.
+set scan_outside [dict get $outside scan_clk]
+set_input_delay {*}$scan_outside -max 16.0 -add_delay $ring_inputs
+set_input_delay {*}$scan_outside -min 0.0 -add_delay $ring_inputs
+set_output_delay {*}$scan_outside -max 18.0 -add_delay $ring_outputs
+set_output_delay {*}$scan_outside -min 0.0 -add_delay $ring_outputs
+
 source [file join $constraints_dir crossings.tcl]
 
 # Clock muxes

@@ -77,6 +77,17 @@ proc first_stage {inst} {
   return [regexp {\.stage1_q(\[\d+\])?(\$|$)} [plain_name $inst]]
 }
 
+# Flops that send data to another clock domain must not end a chain either:
+# the crossings check wants their outputs to reach only the other domain
+proc crossing_source {inst} {
+  set name [plain_name $inst]
+  return [regexp {^(u_ebuf\.(wr_gray_q|wr_running_q|storage_q)|u_decoder\.out_valid_q|u_ring\.req(_write|_addr|_wdata)?|u_regfile\.(ack|evt_alive|ack_rdata|ack_error))(\[|\$|$)} $name]
+}
+
+proc bad_chain_end {inst} {
+  return [expr {[first_stage $inst] || [crossing_source $inst]}]
+}
+
 # Scan flops by domain, as {inst x y}
 set members(rx) {}
 set members(ring) {}
@@ -100,20 +111,21 @@ for {set strip 0} {$strip < $evt_chains} {incr strip} {
 }
 
 # A synchronizer's first stage must not end a chain: the scan output would
-# then sample a flop that can go metastable in functional mode
+# then sample a flop that can go metastable in functional mode. Nor may a
+# crossing's source, as above.
 for {set chain 0} {$chain < $chains} {incr chain} {
   set flops $chain_flops($chain)
   if {[llength $flops] == 0} {
     error "scan chain $chain has no flops"
   }
-  if {[first_stage [lindex $flops end]]} {
+  if {[bad_chain_end [lindex $flops end]]} {
     for {set index [expr {[llength $flops] - 2}]} {$index >= 0} {incr index -1} {
-      if {![first_stage [lindex $flops $index]]} {
+      if {![bad_chain_end [lindex $flops $index]]} {
         break
       }
     }
     if {$index < 0} {
-      error "scan chain $chain holds only synchronizer first stages"
+      error "scan chain $chain holds only synchronizer first stages and crossing sources"
     }
     set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
     set chain_flops($chain) $flops

@@ -594,12 +594,17 @@ module balaton_evr_tb;
     task evt_reset_during_write(int slice, int index, logic [31:0] data, int delay);
       byte unsigned  bytes[8];
       logic [15:0]   address = entry_address(slice, index);
-      logic [31:0]   old_value = regs.entry[slice][index];
+      logic [31:0]   old_value;
       logic [31:0]   value;
       ring_frame_t   frame;
       bit            got;
       bit            ok;
-      int            sent = ring.frames_sent;
+      int            sent;
+
+      // Netlist runs start the SRAMs random, so the old word is written first
+      old_value = ~data;
+      write_reg(address, old_value);
+      sent = ring.frames_sent;
       ring.expect_quiet("before an evt reset");
       ring.request_bytes(1, address, data, bytes);
       fork
