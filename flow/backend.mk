@@ -30,7 +30,7 @@ CTS_SETTINGS = \
   CTS_TRUNK_SPACING=1200 \
   CTS_TRUNK_LEVELS=6 \
   CTS_TRUNK_SHIFT=600 \
-  CTS_CONTROLLER_BUFFER=sky130_fd_sc_hd__clkbuf_4 \
+  CTS_CONTROLLER_BUFFER=sky130_fd_sc_hd__clkbuf_8 \
   CTS_TAP_DELAY_CELL=sky130_fd_sc_hd__clkbuf_4 \
   CTS_TAP_DELAY=0.34 \
   CTS_TAP_TOLERANCE=0.05 \
@@ -53,10 +53,12 @@ ROUTE_SETTINGS = \
   MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
   MAX_REPAIR_ANTENNAS_ITER_DRT=5
 
-# Metal fill and the final database. The flow's own extraction is left out,
-# since flow/final.tcl extracts each corner with sign-off's rules.
+# The final database. The flow's own extraction is left out, since
+# flow/final.tcl extracts each corner with sign-off's rules. Metal fill is
+# off: the GDS merge leaves the fill shapes out, so the GDS no longer matched
+# the database, and sign-off does not judge density.
 FINAL_SETTINGS = \
-  USE_FILL=1 \
+  USE_FILL=0 \
   PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/fill_keepout.tcl \
   RCX_RULES=
 

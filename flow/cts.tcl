@@ -140,7 +140,14 @@ foreach {controller port} {u_clkctl_evt clk_evt u_clkctl_rx clk_rx} {
   set gate_pin [[$block findInst $controller.u_fast_gate.u_gate] findITerm CLK]
   set flops [lsearch -all -inline -not -exact [loads_of $port_net] $gate_pin]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_CONTROLLER_BUFFER)] ${controller}_clock_buffer]
-  $buffer setLocation {*}[[$gate_pin getInst] getLocation]
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [[$flop getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $port_net
   set net [odb::dbNet_create $block ${controller}_flop_clock]

@@ -25,8 +25,11 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 # SRAMs
+# The layout uses a run-time copy of the kit's LEF with antenna gate area
+# on each input, so that nets into the SRAMs are repaired and judged
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
