@@ -166,6 +166,15 @@ early: $(BUILD)/place.def
 # the floorplan check, for every landing
 ci-flow: grt check check_faults early
 
+# The flow on through routing for every landing: the router must leave no
+# violation, and the routed netlist must be proved equal to the RTL
+ci-route: $(BUILD)/route.def equiv
+	@grep "Number of violations" $(BUILD)/route.log | tail -1 | grep -q "= 0\.$$" \
+	  || { grep "Number of violations" $(BUILD)/route.log | tail -1; echo "FAIL router violations"; exit 1; }
+	@echo "PASS no router violation, routed netlist equal to the RTL"
+
+$(BUILD)/route.v: $(BUILD)/route.def ;
+
 # The test command: the bench on the RTL, its coverage and the mutants
 test:
 	signoff run signoff/balaton_evr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/test
