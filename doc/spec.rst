@@ -566,6 +566,20 @@ outline grew from the 5.86 mm2 of the plan's rule to 6.80 mm2 (2915 by
 keep-out is one sixth of each side in the south-east corner and holds no
 cells, no routing and no grid.
 
+RTL freeze
+----------
+
+The RTL is frozen at the state that the sign-off runs R09 and R10 used (last
+changed in commit 04cc40d). The outline follows from that netlist. Synthesis
+gives 78,414 cells, which take 1,203,848 um2 of standard-cell area with scan
+flops. At 55% this needs 2.189 mm2 open to the placer, 2.194 mm2 once
+rounded to whole rows and sites. The core adds to it the 11 SRAMs with their
+10 um halos (11 x 703.1 x 436.5 um = 3.376 mm2), the wire channels in the
+slice array and around the log SRAMs (0.991 mm2, sized above) and the
+keep-out (486 by 389 um, 0.189 mm2), 6.746 mm2 in all. At 1.25 to 1 with the
+core's edge margins this gives a die of 2915.02 by 2333.76 um (6.803 mm2),
+within the 7 mm2 limit.
+
 clk_evt enters on the south edge beside the keep-out. Its insertion budget of
 4.5 ns is split into 1.0 ns for the controller, 2.0 ns for a scripted trunk
 and 1.1 ns for the local tree. The channel band gets its own balanced branch,

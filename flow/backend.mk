@@ -111,7 +111,7 @@ $(BUILD)/route.def: $(BUILD)/route.hash
 # Fill, final database and DEF, netlist, parasitics and timing per corner
 final: $(FINAL)/balaton_evr.def
 
-$(FINAL)/balaton_evr.def: $(BUILD)/final.hash
+$(FINAL)/balaton_evr.def: $(BUILD)/final.hash $(BUILD)/lib/$(SRAM).lef
 	@mkdir -p $(FINAL)
 	$(ORFS) $(FINAL_SETTINGS) do-finish > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
 	$(call save_stage,6_final,final)
