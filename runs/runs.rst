@@ -1,10 +1,11 @@
 Runs
 ====
 
-Setup figures are at ss_100C_1v60 with ideal clocks, in the functional mode
-unless the note says otherwise. Area is the die. Overflow counts overflowed
-gcell edges after the trial global route. No run has reached detailed
-routing, so there is no DRC count yet.
+Setup figures are at ss_100C_1v60, in the functional mode unless the note
+says otherwise, with ideal clocks up to R08 and from sign-off's extracted
+timing in R09 and R10. Area is the die. Overflow counts overflowed gcell
+edges after the trial global route, or after detailed routing from R09 on.
+DRC counts the router's violations and the deck's markers.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +91,21 @@ routing, so there is no DRC count yet.
      - not run
      - 6.80 mm2
      - Layout constraints, 320-cycle drain, 78,276 cells
+   * - R09
+     - GDS, full sign-off
+     - -0.18 ns (ss, every mode)
+     - -0.40 ns
+     - -0.044 ns (capture, ff)
+     - 0 after detailed route
+     - 0 router, 88 deck (ct.1_b)
+     - 6.80 mm2
+     - 22 checks pass, 8 fail
+   * - R10
+     - GDS, partial sign-off
+     - -1.09 ns (ss, every mode)
+     - -4.38 ns
+     - -0.039 ns (capture, ff)
+     - 0 after detailed route
+     - 0 router, deck not rerun
+     - 6.80 mm2
+     - crossings and clocks fixed, recovery -0.76 ns
