@@ -86,15 +86,17 @@ First review
      - Utilization is cell area over the placeable core. The outline comes
        from the measured area, and the floorplan adds up at that outline
      - The floorplan check on the trial placement and the trial global
-       route's congestion map
+       route's congestion map (R02 to R08). The outline grew to 6.80 mm2 for
+       the wire channels, with the reason in the specification
    * - DR-8
      - Controller 1.4 to 1.6 ns, local tree 1.7 to 2.4 ns and trunk 2.05 ns
        make about 5.2 ns of clk_evt insertion against 4.5 ns
      - serious
      - One gate and one OR in the controller, a scripted trunk and one
        local buffer level
-     - The trunk-only clock run on the trial floorplan, then the insertion
-       and skew script on every routed layout
+     - The trunk-only clock run (R07: 5.69 ns) and the insertion and skew
+       check on the routed layouts (R09: 4.66 ns, R10: 4.58 ns). Still open,
+       listed in the sign-off pending items
    * - DR-9
      - SRAMs flush with the west edge put ring write ports on the boundary,
        and the rotated log SRAMs flush east put 40 pins on the edge
@@ -108,14 +110,16 @@ First review
      - serious
      - Each rotated SRAM gets a macro grid with a met5 strap centred on each
        supply strip
-     - The grid check of the early and the full sign-off runs
+     - In the second arrangement no SRAM stands at R90 (the log SRAMs are at
+       R180), so no macro grid is needed. The grid check of the full
+       sign-off passes (R09)
    * - DR-11
      - In shift the scan port registers sit on three trees at about 4.5,
        2.5 and 1.4 ns, against 1 ns about the mean
      - serious
      - Delay cells on the scan_clk branches into the clk_rx and clk_ring
        trees bring them to the clk_evt arrival
-     - The clocks check of the full sign-off in shift mode
+     - The clocks check of the sign-off runs in shift mode, passed in R10
 
 Second review
 -------------
