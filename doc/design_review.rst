@@ -151,7 +151,7 @@ Second review
        flops can still shift when the launch edge arrives
      - serious
      - The controller waits 8 fast cycles (72.7 ns) after the synchronized
-       fall before the two pulses, and scan_en is timed in shift mode to
+       fall before the two pulses, and the layout constraints time scan_en to
        every flop and clock-gate test pin within 30 ns
      - Controller unit bench (the wait is measured) and the shift-mode
        timing of scan_en

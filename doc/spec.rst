@@ -519,8 +519,10 @@ the fast domain. Once the second flop shows scan_en low, the controller counts
 9 periods after the second flop fell. Exactly two pulses pass, launch and
 capture, and only when test_domain selects the controller. The ring domain's
 mux passes scan_clk in capture only when test_domain is 0.
-scan_en is timed in shift mode to every flop and clock-gate test pin within
-30 ns of its port, so it has settled everywhere before the launch pulse.
+The layout constraints time scan_en to every flop and clock-gate test pin
+within 30 ns of its port (the shift budget), so it has settled everywhere
+before the launch pulse. Sign-off's shift mode holds scan_en by case
+analysis and does not time it.
 test_mode and test_domain are static.
 
 Paths between domains are not captured at speed, because in one capture only
