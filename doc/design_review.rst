@@ -153,8 +153,8 @@ Second review
      - The controller waits 8 fast cycles (72.7 ns) after the synchronized
        fall before the two pulses, and the layout constraints time scan_en to
        every flop and clock-gate test pin within 30 ns
-     - Controller unit bench (the wait is measured) and the shift-mode
-       timing of scan_en
+     - Controller unit bench (the wait is measured) and the
+       timing of scan_en in layout
    * - R2-3
      - Twelve slices fire a mask-FF entry in one cycle, all channels on one
        class at coarse 15, and the permit falls: 96 pulses are cut, but the
