@@ -8,6 +8,7 @@ source [file join $constraints_dir clocks.tcl]
 # test pin. The sign-off modes hold them by case analysis.
 
 source [file join $constraints_dir memories.tcl]
+source [file join $constraints_dir multicycle.tcl]
 
 set rx_clock clk_rx
 set trigger_clock clk_evt

@@ -13,6 +13,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_in*]
 
 source [file join $constraints_dir memories.tcl]
+source [file join $constraints_dir multicycle.tcl]
 
 set rx_clock clk_rx
 set trigger_clock clk_evt

@@ -9,6 +9,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join $constraints_dir memories.tcl]
+source [file join $constraints_dir multicycle.tcl]
 
 set rx_clock clk_rx
 set trigger_clock clk_evt

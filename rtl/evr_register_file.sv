@@ -431,6 +431,12 @@ module evr_register_file #(
     end
   end
 
+  // The layout times slice_select to slice_read over two cycles. The select
+  // is written in step 0, so it must hold through the two cycles before the
+  // acknowledge takes slice_read.
+  slice_select_held: assert property (@(posedge clk) disable iff (!rst_n)
+    finish |-> $past(slice_select, 1) == $past(slice_select, 2));
+
   // Acknowledge data
   // Held from ack rising until the next access ends, which the ring side
   // needs while it sees ack high.

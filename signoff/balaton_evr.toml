@@ -129,3 +129,8 @@ reason = "ORDER_ERR saturation. ARM clears the count, and one shot skips at most
 module = "evr_ring_node"
 text = ["default: node_state <= NODE_IDLE;"]
 reason = "The node state has three values in two bits, and only reset and the three named states assign it."
+
+# The register file's assertion that proves the two-cycle slice readback
+[[fault]]
+patch = "tests/faults/slice_select_late.patch"
+fails = "bench"
