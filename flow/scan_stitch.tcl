@@ -216,6 +216,7 @@ proc buffer_level {sinks tile cell prefix} {
     }
     set members [llength $groups($key)]
     set buffer [new_buffer "${prefix}_$count" $cell [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
+    lappend ::tree_buffers $buffer
     set net [odb::dbNet_create $block "${prefix}_net_$count"]
     [$buffer findITerm X] connect $net
     foreach sink $groups($key) {
@@ -228,34 +229,74 @@ proc buffer_level {sinks tile cell prefix} {
   return $inputs
 }
 
-# Pins behind a net, through plain buffers, which are removed
-proc unbuffered_sinks {net} {
+# Pins behind a net, through plain buffers and inverters, which are removed.
+# Each pin comes with the parity of the inversions on its way.
+proc unbuffered_sinks {net parity} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {__buf_\d+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-      set out [[$inst findITerm X] getNet]
-      set sinks [concat $sinks [unbuffered_sinks $out]]
+    if {[regexp {__(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind] && ![$inst isDoNotTouch]} {
+      set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      set next [expr {$kind eq "buf" ? $parity : 1 - $parity}]
+      set sinks [concat $sinks [unbuffered_sinks $out $next]]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out
     } else {
-      lappend sinks $iterm
+      lappend sinks [list $iterm $parity]
     }
   }
   return $sinks
 }
 
-proc buffer_tree {root leaf_tile trunk_tile prefix} {
-  set sinks [unbuffered_sinks $root]
-  set leaves [buffer_level $sinks $leaf_tile sky130_fd_sc_hd__buf_8 ${prefix}_leaf]
-  set trunks [buffer_level $leaves $trunk_tile sky130_fd_sc_hd__buf_16 ${prefix}_trunk]
-  foreach input $trunks {
+# A tree of buffer levels, each given as a tile size and a cell. Pins that
+# the old buffering reached inverted get an inverter at the root and a tree
+# of their own.
+proc buffer_tree {root levels prefix} {
+  global block
+  set direct {}
+  set inverted {}
+  foreach sink [unbuffered_sinks $root 0] {
+    lassign $sink iterm parity
+    if {$parity} {
+      lappend inverted $iterm
+    } else {
+      lappend direct $iterm
+    }
+  }
+  set pins [llength $direct]
+  set counts {}
+  foreach {tile cell} $levels {
+    set direct [buffer_level $direct $tile $cell ${prefix}_[llength $counts]]
+    lappend counts [llength $direct]
+  }
+  foreach input $direct {
     $input connect $root
   }
-  puts "Scan: [$root getName] drives [llength $trunks] trunk and [llength $leaves] leaf buffers for [llength $sinks] pins"
+  if {[llength $inverted] > 0} {
+    lassign [centre [[driver_of $root] getInst]] x y
+    set inverter [new_buffer ${prefix}_invert sky130_fd_sc_hd__inv_8 $x $y]
+    set net [odb::dbNet_create $block ${prefix}_inverted]
+    [$inverter findITerm A] connect $root
+    [$inverter findITerm Y] connect $net
+    set level 0
+    foreach {tile cell} $levels {
+      set inverted [buffer_level $inverted $tile $cell ${prefix}_inverted_$level]
+      incr level
+    }
+    foreach input $inverted {
+      $input connect $net
+    }
+  }
+  if {$::keep_tree} {
+    foreach buffer $::tree_buffers {
+      $buffer setDoNotTouch 1
+    }
+  }
+  set ::tree_buffers {}
+  puts "Scan: [$root getName] drives [join [lreverse $counts] { then }] buffers for $pins pins"
 }
 
 set port [$block findBTerm scan_en]
@@ -281,15 +322,25 @@ if {[llength $loads] == 1 && [[$first getInst] isDoNotTouch]} {
   [$buffer findITerm X] connect $net
   set root $net
 }
-buffer_tree $root 200 700 scan_en
+set ::keep_tree 0
+set ::tree_buffers {}
+buffer_tree $root {200 sky130_fd_sc_hd__buf_8 700 sky130_fd_sc_hd__buf_16} scan_en
 
+# Reset trees
 # A domain reset reaches every register of its domain and is timed for
-# recovery in one cycle, so its leaves are smaller. Repair before placement
-# has already split each reset over buffers, so the registers are counted at
-# the net ahead of those buffers.
+# recovery in one cycle. Repair at the floorplan has already split each reset
+# over buffers and inverter pairs, so the registers are counted at the net
+# ahead of them. Each net of the tree spans one tile of its level. Left to
+# the resizer, the clk_evt reset reached the channel band through 35 buffers,
+# so the resizer may buffer the tree's nets but not remove or resize its
+# buffers.
 proc buffer_root {net} {
-  while {[set driver [driver_of $net]] ne "" && [regexp {__buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
-    set net [[[$driver getInst] findITerm A] getNet]
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    if {![regexp {__(buf|inv)_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
   }
   return $net
 }
@@ -299,14 +350,16 @@ foreach inst [$block getInsts] {
   foreach pin {RESET_B SET_B} {
     set iterm [$inst findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      incr resets([buffer_root [$iterm getNet]])
+      incr resets([[buffer_root [$iterm getNet]] getName])
     }
   }
 }
+set reset_levels {100 sky130_fd_sc_hd__buf_8 300 sky130_fd_sc_hd__buf_12 900 sky130_fd_sc_hd__buf_16 1800 sky130_fd_sc_hd__buf_16}
+set ::keep_tree 1
 set count 0
-foreach root [array names resets] {
+foreach root [lsort [array names resets]] {
   if {$resets($root) > 1000} {
-    buffer_tree $root 100 500 reset_$count
+    buffer_tree [$block findNet $root] $reset_levels reset_$count
     incr count
   }
 }
