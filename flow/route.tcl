@@ -9,7 +9,7 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
 }
 
 # The SRAM's LEF gives no gate area on its inputs, so the antenna check
-# would pass any wire into them. Each input pin gets the gate area that
+# would pass any wire into them. Each input pin, the clocks too, gets the gate area that
 # sign-off assumes for a macro input, and antenna repair then protects it.
 set gate_area $::env(MACRO_INPUT_GATE_AREA)
 set pins 0
@@ -19,7 +19,7 @@ foreach lib [[ord::get_db] getLibs] {
       continue
     }
     foreach mterm [$master getMTerms] {
-      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       if {![$mterm hasDefaultAntennaModel]} {
