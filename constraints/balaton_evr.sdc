@@ -26,6 +26,14 @@ set_output_delay {*}$scan_outside -min 0.0 -add_delay $ring_outputs
 
 source [file join $constraints_dir crossings.tcl]
 
+# Test straps
+# Sign-off holds test_mode and test_domain constant in every mode, so their
+# paths through the reset bypass muxes never reach a register there. Free in
+# this file, they would be bound to one fast period from their pins to every
+# reset pin of the block and drive repair for nothing, so they get one
+# scan_clk period instead.
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports {test_mode test_domain*}]
+
 # Clock muxes
 # With the mode pins free, each controller's OR passes both its own clock and
 # scan_clk as far as the timer can tell, but only one of them ever passes it.
