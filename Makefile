@@ -25,9 +25,10 @@ CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
 ORFS_WORK := $(BUILD)/orfs
 RESULTS   := $(ORFS_WORK)/results/sky130hd/balaton_evr/base
+CELL_LEF_COPY := $(BUILD)/lib/$(notdir $(CELL_LEF))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
-  FLOW_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS)
+  FLOW_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS) SC_LEF=$(CURDIR)/$(CELL_LEF_COPY)
 
 .PHONY: all synth floorplan place grt cts_trunk check check_faults early ci-flow test clean FORCE
 all: grt cts_trunk check
@@ -41,7 +42,7 @@ $(BUILD)/synth.hash:     HASHED = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tool
                                   scripts/count_cells.tcl $(STD_LIB_SLOW) $(SRAM_LIB) $(TECH_LEF)
 $(BUILD)/floorplan.hash: HASHED = $(BUILD)/synth/balaton_evr.v $(SDC_FILES) flow/config.mk tools/tools.mk \
                                   flow/floorplan.tcl flow/scan_twin.tcl flow/scan_swap.tcl flow/floorplan_rows.tcl flow/clock_controllers.tcl flow/pdn.tcl \
-                                  flow/save_def.tcl $(SRAM_LIB) $(SRAM_LEF)
+                                  flow/save_def.tcl flow/cell_lef.awk $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF)
 $(BUILD)/place.hash:     HASHED = $(BUILD)/floorplan.hash flow/resize_prepare.tcl flow/scan_stitch.tcl flow/pdn_check.tcl \
                                   flow/constraints_again.tcl
 $(BUILD)/grt.hash:       HASHED = $(BUILD)/place.hash flow/trial_route.tcl flow/placed_timing.tcl scripts/layout_images.tcl
@@ -78,6 +79,7 @@ floorplan: $(BUILD)/floorplan.def
 $(BUILD)/floorplan.def: $(BUILD)/floorplan.hash
 	@mkdir -p $(BUILD)/lib
 	sed '/max_transition *: *0.04 *;/d' $(SRAM_LIB) > $(BUILD)/lib/$(notdir $(SRAM_LIB))
+	awk -f flow/cell_lef.awk $(CELL_LEF) > $(CELL_LEF_COPY)
 	echo "source $(abspath $(FLOW_SDC))" > $(BUILD)/flow.sdc
 	rm -rf $(ORFS_WORK)
 	$(ORFS) do-yosys do-1_synth do-floorplan > $(BUILD)/floorplan.log 2>&1 || { tail -30 $(BUILD)/floorplan.log; exit 1; }
