@@ -1,4 +1,4 @@
-# Equivalence of the last netlist of the flow with the RTL
+# Equivalence of the last netlist of the flow, after the ECO rounds, with the RTL
 #
 # gatesyn writes the RTL as the reference, with the SRAM model read only for
 # its cell and scan_out taken off, since the RTL ties it low. A copy of the
@@ -9,7 +9,7 @@
 # a symbolic link and inputs in its own folder, so it runs in the real
 # folder with the inputs one folder below. Only exit 0 passes.
 
-EQUIV_NETLIST ?= $(BUILD)/route.v
+EQUIV_NETLIST ?= $(BUILD)/eco.v
 SRAM_MODEL    := $(SRAM_DIR)/verilog/$(SRAM).v
 
 .PHONY: equiv

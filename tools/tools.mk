@@ -19,3 +19,6 @@ export OPENROAD_EXE := $(PNR_EXE)
 
 # Testbench runs of tests/bench.mk: file list, top and plusargs are added
 SIM_CMD = $(SIM_EXE) sim --timescale 1ns/1ps --threads 1
+
+# Repair of the routed layout in the ECO rounds of flow/backend.mk
+ECO_REPAIR_TCL := tools/eco_repair.tcl

@@ -1,0 +1,15 @@
+# Repair of a routed layout, sourced by flow/eco.tcl
+#
+# laypnr's repair_routed_timing repairs on extracted wires, routes only what
+# changed, extracts again and keeps a round only if it gains. Our own
+# sequence of repair_timing and incremental routing lost slack instead,
+# because the new nets took long detours round the old wires. Area is cheap
+# at half utilization, so the repair may spend 20% of area on 1% of period.
+
+set_opt_config -area_per_period 20
+set arguments [list -extract_args [list -ext_model_file $::eco_rules] -route_args $::eco_route_args]
+if {$::env(ECO_KIND) eq "setup"} {
+  repair_routed_timing {*}$arguments -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold -all_gains
+} else {
+  repair_routed_timing {*}$arguments -hold_margin $::env(ECO_HOLD_MARGIN)
+}
