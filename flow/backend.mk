@@ -44,14 +44,28 @@ CTS_SETTINGS = \
 # Setup is repaired to 0.3 ns on the global routes, because the extracted
 # layout has lost about that much on the same paths.
 MACRO_INPUT_GATE_AREA := 0.06
+ROUTE_ADJUSTMENT      := met1 0.45 met2 0.35 met3 0.1 met4 0.1
 ROUTE_SETTINGS = \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl \
-  ROUTE_LAYER_ADJUSTMENT="met1 0.45 met2 0.35 met3 0.1 met4 0.1" \
+  ROUTE_LAYER_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" \
   MACRO_INPUT_GATE_AREA=$(MACRO_INPUT_GATE_AREA) \
   HOLD_SLACK_MARGIN=0.1 \
   SETUP_SLACK_MARGIN=0.3 \
   MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
   MAX_REPAIR_ANTENNAS_ITER_DRT=5
+
+# ECO on the routed database, in rounds against parasitics extracted with
+# sign-off's rules: setup at the slow corner and hold at the fast one in the
+# layout constraints, then hold in the capture mode's own constraints, whose
+# port budgets count from the mean scan_clk arrival of that mode alone.
+FILL_CELLS := $(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))
+ECO_ROUNDS := setup:slow:$(BACKEND_SDC):setup hold:fast:$(BACKEND_SDC):hold \
+              capture:fast:constraints/capture.sdc:hold
+ECO_SETTINGS = \
+  ECO_SETUP_MARGIN=0.05 \
+  ECO_HOLD_MARGIN=0.05 \
+  ROUTE_LAYER_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" \
+  ECO_ROUNDS="$(ECO_ROUNDS)"
 
 # The final database. The flow's own extraction is left out, since
 # flow/final.tcl extracts each corner with sign-off's rules. Metal fill is
@@ -62,7 +76,7 @@ FINAL_SETTINGS = \
   PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/fill_keepout.tcl \
   RCX_RULES=
 
-.PHONY: cts route final gds views own-checks check-cases signoff
+.PHONY: cts route eco final gds views own-checks check-cases signoff
 
 # Stage inputs
 # The settings of a stage are written to a file that changes only with them,
@@ -75,11 +89,13 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 
 $(BUILD)/cts.hash:   HASHED = $(BUILD)/place.hash $(BUILD)/cts.settings flow/cts.tcl flow/post_cts.tcl $(SDC_FILES)
 $(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl
-$(BUILD)/final.hash: HASHED = $(BUILD)/route.hash $(BUILD)/final.settings flow/fill_keepout.tcl flow/final.tcl scripts/gds_pins.py
+$(BUILD)/eco.hash:   HASHED = $(BUILD)/route.hash $(BUILD)/eco.settings flow/eco.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
+$(BUILD)/final.hash: HASHED = $(BUILD)/eco.hash $(BUILD)/final.settings flow/fill_keepout.tcl flow/final.tcl scripts/gds_pins.py
 
 $(BUILD)/cts.hash:   $(BUILD)/place.def $(BUILD)/cts.settings
 $(BUILD)/route.hash: $(BUILD)/cts.def $(BUILD)/route.settings
-$(BUILD)/final.hash: $(BUILD)/route.def $(BUILD)/final.settings
+$(BUILD)/eco.hash:   $(BUILD)/route.def $(BUILD)/eco.settings
+$(BUILD)/final.hash: $(BUILD)/eco.def $(BUILD)/final.settings
 
 # Clock trees and repair after them
 cts: $(BUILD)/cts.def
@@ -108,11 +124,37 @@ $(BUILD)/route.def: $(BUILD)/route.hash
 	STAGE_DB=$(BUILD)/route.odb NETLIST=$(BUILD)/route.v $(call PNR_RUN,scripts/write_netlist.tcl) \
 	  > $(BUILD)/route.v.log 2>&1 || { tail -5 $(BUILD)/route.v.log; exit 1; }
 
+# ECO rounds, each from the database of the one before
+eco: $(BUILD)/eco.def
+
+$(BUILD)/eco.def: $(BUILD)/eco.hash
+	@mkdir -p $(BUILD)/eco
+	@db=$(BUILD)/route.odb; \
+	for round in $(ECO_ROUNDS); do \
+	  IFS=: read -r name corner sdc kind <<< "$$round"; \
+	  echo "ECO round $$name"; \
+	  ECO_IN=$$db ECO_OUT=$(BUILD)/eco/$$name.odb ECO_WORK=$(BUILD)/eco/$$name ECO_SDC=$(abspath $$sdc) \
+	  ECO_CORNER=$$corner ECO_KIND=$$kind ECO_REPAIR_TCL=$(abspath $(ECO_REPAIR_TCL)) $(ECO_SETTINGS) \
+	  $(LAYOUT_ENV) RCX_DIR=$(RCX_DIR) FILL_CELLS="$(FILL_CELLS)" \
+	  DONT_USE="sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*" \
+	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
+	  $(call PNR_RUN,flow/eco.tcl) > $(BUILD)/eco/$$name.log 2>&1 || { tail -30 $(BUILD)/eco/$$name.log; exit 1; }; \
+	  grep "^ECO" $(BUILD)/eco/$$name.log; \
+	  db=$(BUILD)/eco/$$name.odb; \
+	done; \
+	cp $$db $(BUILD)/eco.odb
+	STAGE_DB=$(BUILD)/eco.odb STAGE_DEF=$(BUILD)/eco.def.tmp $(call PNR_RUN,flow/save_def.tcl) > $(BUILD)/eco.def.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco.def.log; exit 1; }
+	STAGE_DB=$(BUILD)/eco.odb NETLIST=$(BUILD)/eco.v $(call PNR_RUN,scripts/write_netlist.tcl) \
+	  > $(BUILD)/eco.v.log 2>&1 || { tail -5 $(BUILD)/eco.v.log; exit 1; }
+	mv $(BUILD)/eco.def.tmp $(BUILD)/eco.def
+
 # Fill, final database and DEF, netlist, parasitics and timing per corner
 final: $(FINAL)/balaton_evr.def
 
 $(FINAL)/balaton_evr.def: $(BUILD)/final.hash $(BUILD)/lib/$(SRAM).lef
 	@mkdir -p $(FINAL)
+	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) $(FINAL_SETTINGS) do-finish > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
 	$(call save_stage,6_final,final)
 	cp $(RESULTS)/6_final.v $(FINAL)/balaton_evr.v
