@@ -238,9 +238,11 @@ proc unbuffered_sinks {net parity} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {__(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind] && ![$inst isDoNotTouch]} {
-      set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-      set next [expr {$kind eq "buf" ? $parity : 1 - $parity}]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {__(clk)?(buf|bufbuf|inv|bufinv)_\d+$} $cell -> clock kind] && ![$inst isDoNotTouch]} {
+      set buffer [expr {$kind in {buf bufbuf}}]
+      set out [[$inst findITerm [expr {$buffer ? "X" : "Y"}]] getNet]
+      set next [expr {$buffer ? $parity : 1 - $parity}]
       set sinks [concat $sinks [unbuffered_sinks $out $next]]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out
@@ -249,6 +251,130 @@ proc unbuffered_sinks {net parity} {
     }
   }
   return $sinks
+}
+
+# Trunk of a reset tree
+# The top of the tree is an H of repeater chains: from the root's driver to a
+# hub in the middle of the tree, and from there to a hub in each quadrant,
+# which drives the tree's top buffers there. Repeaters stand every spacing um
+# along each chain, outside the SRAMs and their halos.
+proc macro_boxes {} {
+  global block
+  set halo [expr {round($::env(SRAM_HALO) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+proc inside_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# The nearest point beside a macro, for a point inside one
+proc legal_point {x y} {
+  set box [inside_macro $x $y]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  set options [list [list [expr {$x - $x0}] [expr {$x0 - 2000}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 2000}] $y] \
+    [list [expr {$y - $y0}] $x [expr {$y0 - 2000}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 2000}]]]
+  return [lrange [lindex [lsort -integer -index 0 $options] 0] 1 2]
+}
+
+# Repeaters from one point to another, x first, driven by net. Returns the
+# net that reaches the far end.
+proc repeater_chain {net x0 y0 x1 y1 prefix} {
+  global block
+  set step [expr {round($::trunk_spacing * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count 0
+  for {set at $step} {$at < $length - $step / 2} {incr at $step} {
+    if {$at <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? $at : -$at)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($at - abs($x1 - $x0))}]
+    }
+    if {[inside_macro $x $y] ne ""} {
+      continue
+    }
+    set repeater [new_buffer ${prefix}_$count sky130_fd_sc_hd__buf_16 $x $y]
+    lappend ::tree_buffers $repeater
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_net_$count]
+    [$repeater findITerm X] connect $net
+    incr count
+  }
+  return $net
+}
+
+proc hub {net inputs x y name} {
+  global block
+  lassign [legal_point $x $y] x y
+  set buffer [new_buffer $name sky130_fd_sc_hd__buf_16 $x $y]
+  lappend ::tree_buffers $buffer
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm X] connect $out
+  foreach input $inputs {
+    $input connect $out
+  }
+  return [list $x $y]
+}
+
+proc mean_point {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+proc trunk {root inputs prefix} {
+  global block
+  set core [$block getCoreArea]
+  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  array set quadrants {}
+  foreach input $inputs {
+    lassign [centre [$input getInst]] x y
+    lappend quadrants([expr {$x < $middle_x}][expr {$y < $middle_y}]) $input
+  }
+  set centre_point [mean_point [lmap input $inputs {$input getInst}]]
+  lassign [legal_point {*}$centre_point] centre_x centre_y
+  set centre_net [odb::dbNet_create $block ${prefix}_centre_in]
+  lassign [hub $centre_net {} $centre_x $centre_y ${prefix}_centre] centre_x centre_y
+  set centre_out [[[$block findInst ${prefix}_centre] findITerm X] getNet]
+  foreach quadrant [lsort [array names quadrants]] {
+    set members $quadrants($quadrant)
+    lassign [legal_point {*}[mean_point [lmap input $members {$input getInst}]]] x y
+    set net [repeater_chain $centre_out $centre_x $centre_y $x $y ${prefix}_chain_$quadrant]
+    hub $net $members $x $y ${prefix}_hub_$quadrant
+  }
+  lassign [centre [[driver_of $root] getInst]] x y
+  set net [repeater_chain $root $x $y $centre_x $centre_y ${prefix}_spine]
+  foreach iterm [$centre_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $centre_net
 }
 
 # A tree of buffer levels, each given as a tile size and a cell. Pins that
@@ -272,8 +398,12 @@ proc buffer_tree {root levels prefix} {
     set direct [buffer_level $direct $tile $cell ${prefix}_[llength $counts]]
     lappend counts [llength $direct]
   }
-  foreach input $direct {
-    $input connect $root
+  if {[info exists ::trunk_spacing]} {
+    trunk $root $direct $prefix
+  } else {
+    foreach input $direct {
+      $input connect $root
+    }
   }
   if {[llength $inverted] > 0} {
     lassign [centre [[driver_of $root] getInst]] x y
@@ -330,14 +460,15 @@ buffer_tree $root {200 sky130_fd_sc_hd__buf_8 700 sky130_fd_sc_hd__buf_16} scan_
 # A domain reset reaches every register of its domain and is timed for
 # recovery in one cycle. Repair at the floorplan has already split each reset
 # over buffers and inverter pairs, so the registers are counted at the net
-# ahead of them. Each net of the tree spans one tile of its level. Left to
-# the resizer, the clk_evt reset reached the channel band through 35 buffers,
-# so the resizer may buffer the tree's nets but not remove or resize its
-# buffers.
+# ahead of them. Each net of the tree spans one tile of its level, and the
+# top buffers hang on a trunk. Left to the resizer, the clk_evt reset reached
+# the channel band through 35 buffers, and a root net across the die became
+# a chain through all four quadrants (runs R11 and R14), so the resizer may
+# buffer the tree's nets but not remove or resize its buffers.
 proc buffer_root {net} {
   while {[set driver [driver_of $net]] ne ""} {
     set inst [$driver getInst]
-    if {![regexp {__(buf|inv)_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    if {![regexp {__(clk)?(buf|bufbuf|inv|bufinv)_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       break
     }
     set net [[$inst findITerm A] getNet]
@@ -354,8 +485,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set reset_levels {100 sky130_fd_sc_hd__buf_8 300 sky130_fd_sc_hd__buf_12 900 sky130_fd_sc_hd__buf_16 1800 sky130_fd_sc_hd__buf_16}
+set reset_levels {100 sky130_fd_sc_hd__buf_8 300 sky130_fd_sc_hd__buf_12 900 sky130_fd_sc_hd__buf_16}
 set ::keep_tree 1
+set ::trunk_spacing 400
+set ::macro_boxes [macro_boxes]
 set count 0
 foreach root [lsort [array names resets]] {
   if {$resets($root) > 1000} {
