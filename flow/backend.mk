@@ -231,6 +231,12 @@ own-checks: $(FINAL)/balaton_evr.def
 	NETLIST=$(FINAL)/balaton_evr.v CHAINS=$(CHECKS)/scan_chains.txt WORK=$(CHECKS)/scan \
 	  SIM_FOUR_STATE="$(SIM_FOUR_STATE)" scripts/scan_flush.sh > $(CHECKS)/scan_flush.log 2>&1 || status=1; \
 	$(call CHECK_RESULT,$(CHECKS)/scan_flush.log) || status=1; \
+	CORNER=slow SDF=$(CHECKS)/balaton_evr.slow.sdf $(CHECK_ENV) \
+	  $(call PNR_RUN,scripts/write_sdf.tcl) > $(CHECKS)/write_sdf.log 2>&1 || status=1; \
+	NETLIST=$(FINAL)/balaton_evr.v CHAINS=$(CHECKS)/scan_chains.txt SDF=$(CHECKS)/balaton_evr.slow.sdf \
+	  WORK=$(CHECKS)/atspeed SIM_FOUR_STATE="$(SIM_FOUR_STATE)" SIM_TIMED="$(SIM_TIMED)" \
+	  scripts/atspeed.sh > $(CHECKS)/atspeed.log 2>&1 || status=1; \
+	$(call CHECK_RESULT,$(CHECKS)/atspeed.log) || status=1; \
 	NETLIST=$(FINAL)/balaton_evr.v WORK=$(CHECKS)/xcheck SIM_FOUR_STATE="$(SIM_FOUR_STATE)" \
 	  scripts/xcheck.sh > $(CHECKS)/xcheck.log 2>&1 || status=1; \
 	$(call CHECK_RESULT,$(CHECKS)/xcheck.log) || status=1; \
@@ -262,6 +268,11 @@ check-cases: $(FINAL)/balaton_evr.def
 	NETLIST=$(FINAL)/balaton_evr.v WORK=$(FAULTS)/xcheck SIM_FOUR_STATE="$(SIM_FOUR_STATE)" \
 	  scripts/xcheck.sh $$(cat tests/cases/xcheck_no_reset.plusargs) > $(FAULTS)/xcheck.log 2>&1; \
 	$(call EXPECT_MISS,xcheck); \
+	tests/cases/atspeed_fault.sh $(CHECKS)/balaton_evr.slow.sdf $(FAULTS)/balaton_evr.slow.sdf; \
+	NETLIST=$(FINAL)/balaton_evr.v CHAINS=$(CHECKS)/scan_chains.txt SDF=$(FAULTS)/balaton_evr.slow.sdf \
+	  WORK=$(FAULTS)/atspeed SIM_FOUR_STATE="$(SIM_FOUR_STATE)" SIM_TIMED="$(SIM_TIMED)" \
+	  scripts/atspeed.sh > $(FAULTS)/atspeed.log 2>&1; \
+	$(call EXPECT_MISS,atspeed); \
 	grep -h "^PASS\|^MISS\|^NOTE\|^FAIL" $(FAULTS)/*.log; \
 	exit $$status
 
