@@ -168,14 +168,21 @@ early: $(BUILD)/place.def
 # the floorplan check, for every landing
 ci-flow: grt check check_faults early
 
-# The flow on through routing for every landing: the router must leave no
-# violation, and the routed netlist must be proved equal to the RTL
-ci-route: $(BUILD)/route.def equiv
-	@grep "Number of violations" $(BUILD)/route.log | tail -1 | grep -q "= 0\.$$" \
-	  || { grep "Number of violations" $(BUILD)/route.log | tail -1; echo "FAIL router violations"; exit 1; }
-	@echo "PASS no router violation, routed netlist equal to the RTL"
+# The flow on through routing and the ECO rounds for every landing. The
+# router must leave no violation, sign-off's layout checks and slack must pass
+# or stand in signoff/pending, and the last netlist must be proved equal to
+# the RTL.
+CI_CHECKS := placement,macros,grid,routing,slack
+ci-route: $(BUILD)/final/balaton_evr.def equiv
+	@for log in $(BUILD)/route.log $(BUILD)/eco/*.log; do \
+	  grep "Number of violations" $$log | tail -1 | grep -q "= 0\.$$" \
+	    || { echo "FAIL router violations in $$log"; exit 1; }; \
+	done
+	signoff run signoff/balaton_evr.toml -D build=$(BUILD) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
+	@echo "PASS no router violation, layout checks and slack as listed, final netlist equal to the RTL"
 
 $(BUILD)/route.v: $(BUILD)/route.def ;
+$(BUILD)/eco.v: $(BUILD)/eco.def ;
 
 # The test command: the bench on the RTL, its coverage and the mutants
 test:
