@@ -41,6 +41,20 @@ read_delay=$(awk '/CELLTYPE "sky130_sram_/ {memory = 1} /CELLTYPE "sky130_fd_/ {
 sed "s/^\( *parameter DELAY = \)3 ;/\1$read_delay ;/" "$sram" > "$WORK/sram.v"
 grep -q "parameter DELAY = $read_delay ;" "$WORK/sram.v" || fail "cannot set the read delay in a copy of $sram"
 
+# Delays for the run under test
+# The first stage of each synchronizer samples an input that has no relation
+# to its clock (scan_en here), and a timing check there would turn the sample
+# into an unknown that the real flop resolves within its two stages. Those
+# stages keep their delays and lose their timing checks.
+awk '/^ \(CELL/ {sync = 0}
+  /\(INSTANCE .*stage1_q/ {sync = 1}
+  sync && /^  \(TIMINGCHECK/ {skip = 1; removed++; next}
+  skip && /^  \)/ {skip = 0; next}
+  skip {next}
+  {print}
+  END {print removed > "/dev/stderr"}' "$SDF" > "$WORK/timed.sdf" 2> "$WORK/timed_sdf.count"
+[ "$(cat "$WORK/timed_sdf.count")" -gt 0 ] 2> /dev/null || fail "$SDF has no synchronizer first stage with timing checks"
+
 # Zero-delay models for the reference, timing models for the run under test
 netlist=$(realpath "$NETLIST")
 printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$WORK/sram.v" \
@@ -62,7 +76,7 @@ for domain in 1 2; do
     continue
   fi
   # shellcheck disable=SC2086
-  $SIM_TIMED -f "$WORK/timed.f" --top atspeed_tb "${plusargs[@]}" +domain=$domain +sdf="$(realpath "$SDF")" \
+  $SIM_TIMED -f "$WORK/timed.f" --top atspeed_tb "${plusargs[@]}" +domain=$domain +sdf="$(realpath "$WORK/timed.sdf")" \
     +expected="$WORK/reference$domain.txt" +unload="$WORK/timed$domain.txt" > "$WORK/timed$domain.log" 2>&1 &
   timed_pids[domain]=$!
 done
