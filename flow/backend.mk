@@ -76,7 +76,7 @@ FINAL_SETTINGS = \
   PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/fill_keepout.tcl \
   RCX_RULES=
 
-.PHONY: cts route eco final gds views own-checks check-cases signoff
+.PHONY: cts route eco final gds picture views own-checks check-cases signoff
 
 # Stage inputs
 # The settings of a stage are written to a file that changes only with them,
@@ -175,6 +175,14 @@ $(FINAL)/balaton_evr.gds: $(FINAL)/balaton_evr.def
 	  > $(FINAL)/gds_pins.log 2>&1 || { cat $(FINAL)/gds_pins.log; exit 1; }
 	grep "^GDS:" $(FINAL)/gds_pins.log
 	mv $(FINAL)/pins.gds $@
+
+# Picture of the routed layout, copied by hand to doc/layout.png
+picture: $(FINAL)/layout.png
+
+$(FINAL)/layout.png: $(FINAL)/balaton_evr.def
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL)/picture.log; exit 1; }
 
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, since a session
