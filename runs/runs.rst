@@ -2,10 +2,12 @@ Runs
 ====
 
 Setup figures are at ss_100C_1v60, in the functional mode unless the note
-says otherwise, with ideal clocks up to R08 and from sign-off's extracted
-timing in R09 and R10. Area is the die. Overflow counts overflowed gcell
-edges after the trial global route, or after detailed routing from R09 on.
-DRC counts the router's violations and the deck's markers.
+says otherwise. They come with ideal clocks up to R08, from sign-off's
+extracted timing in R09, R10 and R15, and from the flow's own extraction
+with sign-off's rules in R11 to R14. Area is the die. Overflow counts
+overflowed gcell edges after the trial global route, or after detailed
+routing from R09 on. DRC counts the router's violations and the deck's
+markers.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +111,52 @@ DRC counts the router's violations and the deck's markers.
      - 0 router, deck not rerun
      - 6.80 mm2
      - crossings and clocks fixed, recovery -0.76 ns
+   * - R11
+     - GDS
+     - -1.17 ns (ss, func)
+     - -45.8 ns
+     - met
+     - 0 after detailed route
+     - 0 router, deck not run
+     - 6.80 mm2
+     - Slice readback over two cycles, reset tree rebuilt by repair
+   * - R12
+     - GDS, first ECO
+     - -1.09 ns (ss, layout constraints)
+     - -40.5 ns
+     - met
+     - 0 after detailed route
+     - 0 router, deck not run
+     - 6.80 mm2
+     - ECO by plain repair lost 0.49 ns to detours
+   * - R13
+     - GDS, ECO routing every net
+     - -0.58 ns (ss, layout constraints)
+     - -986 ns
+     - met
+     - 0 after detailed route
+     - 0 router, deck not run
+     - 6.80 mm2
+     - Test straps through the reset bypass; clk_evt insertion 4.96 ns
+   * - R14
+     - GDS, routed-repair ECO
+     - -0.78 ns (ss, layout constraints)
+     - -369 ns
+     - met
+     - 0 after detailed route
+     - 0 router, deck not run
+     - 6.80 mm2
+     - Reset tree built on 1,429 of 14,952 pins
+   * - R15
+     - GDS, full sign-off
+     - +0.074 ns (ss, every mode)
+     - 0
+     - +0.078 ns (capture, ff)
+     - 0 after detailed route
+     - 0 router, 0 deck
+     - 6.80 mm2
+     - Reset trunk, routed-repair ECO; only stale pending rows failed
+
+runs/signoff.csv holds the main figures of the sign-off run on R15, as
+``signoff run --record`` wrote them. Sign-off's record check compares every
+later whole run with it.
