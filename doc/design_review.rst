@@ -95,8 +95,8 @@ First review
      - One gate and one OR in the controller, a scripted trunk and one
        local buffer level
      - The trunk-only clock run (R07: 5.69 ns) and the insertion and skew
-       check on the routed layouts (R09: 4.66 ns, R10: 4.58 ns). Still open,
-       listed in the sign-off pending items
+       check on the routed layouts (R09: 4.66 ns, R10: 4.58 ns, R15:
+       4.451 ns at ss, met)
    * - DR-9
      - SRAMs flush with the west edge put ring write ports on the boundary,
        and the rotated log SRAMs flush east put 40 pins on the edge
@@ -199,7 +199,9 @@ Third review
        the trial route overflowed 14,941 gcell edges, most of them in the band
        over columns 0 and 1. Keeping each slice's prefetch and port-0 logic in
        the spare vertical channel beside its SRAM is the fix to try next
-     - Open. Trial placement and global route, run R08
+     - Trial placement and global route, run R08. The band is still as
+       dense, but the routed layout of R15 has no router or deck violation
+       and meets every timing check, so the finding no longer costs anything
    * - R3-2
      - An entry at 2^18 - 1 with coarse 15, a carry and width 255 keeps its
        pin high until 2^18 + 274, while the 32-cycle drain closed the shot at

@@ -56,3 +56,10 @@ capture, test_domain selects the single domain that receives clock pulses, so
 no pattern launches and captures across domains. After scan_en falls, the
 selected fast domain's controller waits 8 of its own cycles and then passes
 exactly two pulses.
+
+The register file's slice readback is timed over two cycles (see
+*BALATON-EVR specification*, section Register file readback timing), so an
+at-speed transition pattern must not expect u_regfile.slice_read to capture
+a value launched from u_regfile.slice_select one cycle earlier. Pattern
+generation should mask the 32 slice_read registers as capture points in
+clk_evt at-speed patterns.

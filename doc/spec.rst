@@ -582,6 +582,26 @@ keep-out (486 by 389 um, 0.189 mm2), 6.746 mm2 in all. At 1.25 to 1 with the
 core's edge margins this gives a die of 2915.02 by 2333.76 um (6.803 mm2),
 within the 7 mm2 limit.
 
+After the freeze the register file gained one assertion, which states the
+two-cycle timing of the slice readback (see Register file readback timing
+below). Synthesis leaves assertions out, so the logic is the frozen one.
+Synthesis is timing-driven, though, and under the layout constraints of run
+R15 (the readback over two cycles, the test straps bounded by 50 ns) it gives
+79,185 cells and 1,206,869 um2. That still rounds to 2.194 mm2 open to the
+placer at 55%, so the die is unchanged.
+
+Register file readback timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice read or CHAN read writes slice_select in step 0 of the access, and
+the acknowledge takes slice_read at the end of step 7. The path from
+slice_select through every slice's read register to slice_read crosses the
+die twice, so it is timed over two cycles in every mode. The register file
+asserts that slice_select holds for the two cycles before the acknowledge.
+An at-speed pattern cannot capture slice_read one cycle after a change of
+slice_select, so pattern generation must mask slice_read as a capture point
+of such paths.
+
 clk_evt enters on the south edge beside the keep-out. Its insertion budget of
 4.5 ns is split into 1.0 ns for the controller, 2.0 ns for a scripted trunk
 and 1.1 ns for the local tree. The channel band gets its own balanced branch,
