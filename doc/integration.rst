@@ -40,6 +40,10 @@ input delay, the ring 16 ns in and 18 ns out, and the scan pins 20 ns.
 The south-east corner, one sixth of each side, is kept free of cells, routing
 and power grid for the PLL. The block's supply straps stop at its edge.
 
+The GDS carries no metal fill. The chip's fill step must cover the block,
+whose signal wires use met1 to met4, and keep out of the PLL corner. Its
+timing was signed off without fill, so the fill's coupling comes on top.
+
 Power
 -----
 
