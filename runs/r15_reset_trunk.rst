@@ -109,3 +109,25 @@ because the timed simulation turned the scan_en synchronizer's first stage
 unknown on a setup violation, and passed once the first stages lost their
 timing checks in the simulation (commit 5edbcf3). check-cases saw each own
 check fail on its bad input.
+
+Second whole run
+----------------
+
+With the pending list emptied, a second whole run on the same layout (at
+commit 8a09c2c, 8 jobs, 48 minutes) gave::
+
+    PASS  slack        66 of 66 items passed, 724 s
+    PASS  electrical   28 of 28 items passed, 678 s
+    PASS  clocks       33 of 33 items passed, 1121 s
+    PASS  routing      6 of 6 items passed, 1301 s
+    PASS  lvs          10 of 10 items passed, 1662 s
+    PASS  drc          3 of 3 items passed, 2598 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS balaton_evr: 31 passed; not applicable: frozen, rebuilt, levels
+
+A clean clone of the same commit, run as CI runs it with an empty HOME,
+built the same synthesized netlist, floorplan and placement bit for bit,
+reached the same final timing (+0.066 ns at the slow corner in the layout
+constraints), passed sign-off's placement, macros, grid, routing and slack
+checks and the equivalence proof, and took 33 minutes while the second
+whole run shared the machine.

@@ -155,7 +155,7 @@ markers.
      - 0 after detailed route
      - 0 router, 0 deck
      - 6.80 mm2
-     - Reset trunk, routed-repair ECO; only stale pending rows failed
+     - Reset trunk, routed-repair ECO; SIGNOFF PASS on the second whole run
 
 runs/signoff.csv holds the main figures of the sign-off run on R15, as
 ``signoff run --record`` wrote them. Sign-off's record check compares every
