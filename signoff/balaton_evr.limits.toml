@@ -93,9 +93,11 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20.0
 
+# Outline fixed at RTL freeze: 2915.02 by 2333.76 um, the frozen netlist's
+# standard-cell area at 55% of the area open to the placer, within 7 mm2
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6803000
 
 # Fire rate per slice and log rate, entries per cycle
 [[goal]]
