@@ -62,7 +62,8 @@ FILL_CELLS := $(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))
 ECO_ROUNDS := setup:slow:$(BACKEND_SDC):setup hold:fast:$(BACKEND_SDC):hold \
               capture:fast:constraints/capture.sdc:hold
 ECO_SETTINGS = \
-  ECO_SETUP_MARGIN=0.05 \
+  TIE_PADDING_TCL=flow/tie_padding.tcl \
+  ECO_SETUP_MARGIN=0.10 \
   ECO_HOLD_MARGIN=0.05 \
   ROUTE_LAYER_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" \
   ECO_ROUNDS="$(ECO_ROUNDS)"
@@ -87,9 +88,9 @@ $(BUILD)/%.settings: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 upper = $(shell echo $(1) | tr a-z A-Z)
 
-$(BUILD)/cts.hash:   HASHED = $(BUILD)/place.hash $(BUILD)/cts.settings flow/cts.tcl flow/post_cts.tcl $(SDC_FILES)
-$(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl
-$(BUILD)/eco.hash:   HASHED = $(BUILD)/route.hash $(BUILD)/eco.settings flow/eco.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
+$(BUILD)/cts.hash:   HASHED = $(BUILD)/place.hash $(BUILD)/cts.settings flow/cts.tcl flow/post_cts.tcl flow/tie_padding.tcl $(SDC_FILES)
+$(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl flow/tie_padding.tcl
+$(BUILD)/eco.hash:   HASHED = $(BUILD)/route.hash $(BUILD)/eco.settings flow/eco.tcl flow/tie_padding.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
 $(BUILD)/final.hash: HASHED = $(BUILD)/eco.hash $(BUILD)/final.settings flow/fill_keepout.tcl flow/final.tcl scripts/gds_pins.py
 
 $(BUILD)/cts.hash:   $(BUILD)/place.def $(BUILD)/cts.settings

@@ -40,7 +40,7 @@ export PRE_TAPCELL_TCL       = $(FLOW_DIR)/floorplan_rows.tcl
 export POST_TAPCELL_TCL      = $(FLOW_DIR)/clock_controllers.tcl
 export FLOORPLAN_UTILIZATION = 55
 export FLOORPLAN_ASPECT      = 1.25
-export FLOORPLAN_MAX_AREA    = 7000000
+export FLOORPLAN_MAX_AREA    = 6803000
 export KEEPOUT_PART          = 6
 export SRAM_HALO             = 10
 export EDGE_CHANNEL_MIN      = 20
@@ -80,10 +80,17 @@ export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/resize_prepare.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/tie_padding.tcl
+export TIE_PADDING_TCL       = $(FLOW_DIR)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pdn_check.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/constraints_again.tcl
 export SCAN_CHAINS           = 16
 export SCAN_EVT_CHAINS       = 14
+
+# Spare cells, 1% of the standard-cell area, in groups by region
+export SPARE_CELLS_TCL    = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_AREA_PERCENT = 1
+export SPARE_REGION_FLOPS = 4
 
 # Reports
 export SKIP_REPORT_METRICS = 1

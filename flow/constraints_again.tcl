@@ -2,3 +2,4 @@
 # copy was read before the scan chains were stitched, when the exceptions for
 # the scan ports named no path.
 read_sdc $::env(FLOW_SDC_FILE)
+source $::env(TIE_PADDING_TCL)

@@ -2,6 +2,7 @@
 
 global block dbu trunk_cell trunk_nets trunk_cells macro_boxes core_box levels taps
 
+source $::env(TIE_PADDING_TCL)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set trunk_cell [[ord::get_db] findMaster $::env(CTS_TRUNK_CELL)]
@@ -335,7 +336,11 @@ while {[llength $pending] > 0} {
   foreach load [loads_of $net] {
     set inst [$load getInst]
     if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm GCLK] getNet]
+      # A spare gate drives nothing
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend pending $gated
+      }
     }
   }
 }

@@ -250,6 +250,9 @@ foreach tap $taps {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
         set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} {
+          continue
+        }
         lappend pending $gated
         foreach load [$gated getITerms] {
           dict set behind_gate [plain_name [$load getInst]] 1

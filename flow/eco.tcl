@@ -9,6 +9,7 @@ read_liberty [dict get [list slow $::env(LIB_SLOW) fast $::env(LIB_FAST)] $corne
 read_liberty $::env(SRAM_LIB)
 read_db $::env(ECO_IN)
 set_dont_use $::env(DONT_USE)
+source $::env(TIE_PADDING_TCL)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(ECO_SDC)

@@ -37,7 +37,9 @@ proc clock_sinks {net} {
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
       if {[regexp {__(clk)?(bufbuf|buf|bufinv|inv|invlp|dlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$|__s?dlclkp_} $cell]} {
-        lappend pending [[output_of $inst] getNet]
+        if {[[output_of $inst] getNet] ne "NULL"} {
+          lappend pending [[output_of $inst] getNet]
+        }
       } else {
         lappend sinks "[plain_name $inst]/[[$iterm getMTerm] getName]"
       }
@@ -186,7 +188,7 @@ foreach port {clk_evt clk_rx clk_ring scan_clk} {
         continue
       }
       set output [[output_of $inst] getNet]
-      if {[dict exists $seen $output]} {
+      if {$output eq "NULL" || [dict exists $seen $output]} {
         continue
       }
       dict set seen $output 1

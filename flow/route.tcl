@@ -1,5 +1,7 @@
 # Before global routing: layer capacities and antenna values of the SRAM pins
 
+source $::env(TIE_PADDING_TCL)
+
 # Signals on met1 to met4, clocks on met3 and met4. The lower layers lose
 # most of their tracks to cell pins and the supply rails.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

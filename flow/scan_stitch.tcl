@@ -347,6 +347,37 @@ proc mean_point {insts} {
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 
+# The driver of the root and the flops of the synchronizer behind it move
+# from their reset pin to the centre hub, so that the release starts in the
+# middle of its registers. From the pin at the south edge, the spine alone
+# took 2.3 ns of the recovery path (run R16). The test-mode path from the pin
+# through the bypass mux keeps its length.
+proc move_root {root x y} {
+  set driver [[driver_of $root] getInst]
+  set moved [list $driver]
+  set pending [list $driver]
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $pin in {CLK SCD SCE RESET_B SET_B} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set source [driver_of [$iterm getNet]]
+      if {$source ne "" && [[[$source getInst] getMaster] isSequential] && [$source getInst] ni $moved} {
+        lappend moved [$source getInst]
+        lappend pending [$source getInst]
+      }
+    }
+  }
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+  }
+  puts "Scan: [llength $moved] cells at the root of [$root getName] moved to the centre hub"
+}
+
 proc trunk {root inputs prefix} {
   global block
   set core [$block getCoreArea]
@@ -359,6 +390,7 @@ proc trunk {root inputs prefix} {
   }
   set centre_point [mean_point [lmap input $inputs {$input getInst}]]
   lassign [legal_point {*}$centre_point] centre_x centre_y
+  move_root $root $centre_x $centre_y
   set centre_net [odb::dbNet_create $block ${prefix}_centre_in]
   lassign [hub $centre_net {} $centre_x $centre_y ${prefix}_centre] centre_x centre_y
   set centre_out [[[$block findInst ${prefix}_centre] findITerm X] getNet]
@@ -496,3 +528,6 @@ foreach root [lsort [array names resets]] {
     incr count
   }
 }
+
+# Spare cells
+source $::env(SPARE_CELLS_TCL)
