@@ -557,16 +557,79 @@ and needs 65 um (80 given). This arrangement is the plan's alternative. The
 first one, with the log SRAMs in an east column and slice logic between the
 SRAM rows, overflowed global routing by 151,246 tracks (run R02).
 
-Utilization is standard-cell area over the area open to the placer, which is
-the core less the SRAMs with 10 um halos, less the wire channels and less the
-keep-out. The outline is the one that puts the measured cell area, with scan
-flops, at 55% of that area, at 1.25 to 1. Over the plan's placeable core,
-which still counts the 0.99 mm2 of wire channels, the cells fill 38% at the
-floorplan and 46% after placement (run R08). The
-outline grew from the 5.86 mm2 of the plan's rule to 6.80 mm2 (2915 by
-2334 um) to make room for the channels, within the 7 mm2 limit. The
+Utilization is standard-cell area, taps and fillers not counted, over the
+area open to the placer, which is the core less the SRAMs with 10 um halos,
+less the wire channels and less the keep-out (2.194 mm2). The floorplan and
+our own utilization check use this one definition. The outline is the one
+that puts the measured cell area, with scan flops, at 55% of that area, at
+1.25 to 1. The outline grew from the 5.86 mm2 of the plan's rule to 6.80 mm2
+(2915 by 2334 um) to make room for the channels, within the 7 mm2 limit. The
 keep-out is one sixth of each side in the south-east corner and holds no
 cells, no routing and no grid.
+
+After routing the cells may fill at most 73% of the open area. The channel
+band sets this limit. It holds the trigger channels and the slice control
+logic under the north pins, it is where the trial routes overflow most (run
+R08), and the placer fills it to about the block's mean. In run R15 the
+block is at 71.6% after routing and the band at 71.9%, with its densest
+50 um bins at 88%, and the layout has no router or deck violation. The band
+has not been shown to route much denser, so the limit adds to 71.6% only the
+growth that a routed layout can still take within the targets, the hold
+buffers of at most 2% of the cell area: 71.6% x 1.02 = 73.0%. A layout above
+it must route clean before the limit is derived again from it.
+
+clk_evt enters on the south edge beside the keep-out. Its insertion budget of
+4.5 ns is split into 1.0 ns for the controller, 2.0 ns for a scripted trunk
+and 1.1 ns for the local tree. The channel band gets its own balanced branch,
+so its output registers lie within 0.3 ns of their mean arrival.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a fix after release can be made in
+metal alone. They take 1% of the standard-cell area after global placement
+and are spread over four regions in proportion to each region's logic area,
+with at least one group each. A region is found by the hierarchy of its
+cells, and its groups stand beside evenly spaced cells of that region, so
+they follow its logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Logic (hierarchy)
+     - Groups
+     - Flops and clock gate on
+   * - Channel band
+     - gen_chan, gen_slice
+     - 107
+     - clk_evt
+   * - Orderer strip
+     - u_orderer
+     - 90
+     - clk_evt
+   * - South band
+     - u_regfile, u_timebase, u_ring, u_interlock, u_ebuf and the clk_evt
+       and clk_ring reset synchronizers
+     - 10
+     - clk_evt
+   * - Decoder
+     - u_decoder and the clk_rx reset synchronizer
+     - 2
+     - clk_rx
+
+A group is one tie cell (conb_1) and ten gates: two inv_2, two buf_2, two
+nand2_2, two nor2_2, one mux2_2 and one a21oi_2. The middle group of each
+region also holds four reset flops (dfrtp_1) and one clock gate
+(sdlclkp_1), whose clock pins hang on the root of their domain's tree, so
+they are clocked, tapped and balanced like any other sink. Every input is
+tied to the group's tie cell (RESET_B high, all others low) and every output
+is left open. In run R16 this gave 209 groups and 2,319 cells, 14,335 um2.
+The names start with ``spare_<region>_<group>_`` and end in the cell kind
+and an index (``spare_band_056_mux2_0``), and the tie nets are
+``spare_<region>_<group>_lo`` and ``_hi``. The gates are dont_touch, so no
+repair removes them. The flops and clock gates are left free, because the
+tree builder refuses a dont_touch sink.
 
 RTL freeze
 ----------
@@ -601,11 +664,6 @@ asserts that slice_select holds for the two cycles before the acknowledge.
 An at-speed pattern cannot capture slice_read one cycle after a change of
 slice_select, so pattern generation must mask slice_read as a capture point
 of such paths.
-
-clk_evt enters on the south edge beside the keep-out. Its insertion budget of
-4.5 ns is split into 1.0 ns for the controller, 2.0 ns for a scripted trunk
-and 1.1 ns for the local tree. The channel band gets its own balanced branch,
-so its output registers lie within 0.3 ns of their mean arrival.
 
 Verification
 ------------

@@ -60,12 +60,9 @@ export SOUTH_LOGIC_WIDTH = 400
 export ORDERER_STRIP     = 350
 export NORTH_BAND        = 300
 
-# Placement may add this many points of utilization. Taps, the scan_en and
-# reset trees and repair to the 0.5 ns slew limit at the slow corner took the
-# trial placement from 54.9% to 67.4%. The ceiling of 68% is the utilization
-# at which a flat sky130hd block with signals on met1 to met4 is known to
-# route clean, so a placement above it is not worth routing.
-export PLACED_UTILIZATION_MARGIN = 13
+# Utilization may grow to this after placement and routing. The specification
+# derives it from the densest layout that has routed clean.
+export ROUTED_UTILIZATION_LIMIT = 73
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

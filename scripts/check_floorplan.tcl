@@ -72,44 +72,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization of the placeable core: the core less the SRAMs with their
-# halos, less the routing channels under soft blockages and less the keep-out
-set halo [expr {$setting(SRAM_HALO) * $dbu}]
-set placeable [expr {double([$core dx]) * [$core dy]}]
-set sram_boxes {}
-foreach inst $srams {
-  set box [$inst getBBox]
-  set placeable [expr {$placeable - ([$box getDX] + 2 * $halo) * ([$box getDY] + 2 * $halo)}]
-  lappend sram_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-set keepout_in_core [expr {double([$core xMax] - max($keepout_x0, [$core xMin])) * ($keepout_y1 - [$core yMin])}]
-set placeable [expr {$placeable - $keepout_in_core}]
-
-proc overlap_area {a b} {
-  set dx [expr {min([lindex $a 2], [lindex $b 2]) - max([lindex $a 0], [lindex $b 0])}]
-  set dy [expr {min([lindex $a 3], [lindex $b 3]) - max([lindex $a 1], [lindex $b 1])}]
-  return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
-}
-set channel_area 0.0
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    continue
-  }
-  set box [$blockage getBBox]
-  set channel [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  set area [overlap_area $channel $channel]
-  foreach sram $sram_boxes {
-    set area [expr {$area - [overlap_area $channel $sram]}]
-  }
-  set channel_area [expr {$channel_area + $area}]
-}
-set placeable [expr {$placeable - $channel_area}]
+# Utilization of the area open to the placer, as the specification defines
+# it: the core less the SRAMs with their halos, the wire channels and the
+# keep-out
+source [file join [file dirname [info script]] open_area.tcl]
+set placeable [open_area $block]
+set core_box [box_of [$block getCoreArea]]
+set halos [dict values [sram_halos $block]]
+set channel_area [expr {[union_area [concat $halos [wire_channels $block]] $core_box] - [union_area $halos $core_box]}]
 set utilization [expr {100.0 * $cell_area / $placeable}]
 set low $setting(FLOORPLAN_UTILIZATION)
-set high [expr {$low + $setting(PLACED_UTILIZATION_MARGIN)}]
+set high $setting(ROUTED_UTILIZATION_LIMIT)
 result [expr {$utilization >= $low - 1.0 && $utilization <= $high && $channel_area > 0}] \
-  [format "utilization %.1f%% of the placeable core (%.3f mm2, routing channels %.3f mm2), within %s%% to %s%%" \
+  [format "utilization %.1f%% of the area open to the placer (%.3f mm2, wire channels %.3f mm2), within %s%% to %s%%" \
     $utilization [expr {$placeable / $dbu / $dbu / 1e6}] [expr {$channel_area / $dbu / $dbu / 1e6}] $low $high]
 
 set area [expr {double($die_w) * $die_h / $dbu / $dbu}]
