@@ -77,7 +77,7 @@ FINAL_SETTINGS = \
   PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/fill_keepout.tcl \
   RCX_RULES=
 
-.PHONY: cts route eco final gds picture views own-checks check-cases signoff
+.PHONY: cts route eco final gds picture density views own-checks check-cases signoff
 
 # Stage inputs
 # The settings of a stage are written to a file that changes only with them,
@@ -185,32 +185,182 @@ $(FINAL)/layout.png: $(FINAL)/balaton_evr.def
 	  openroad -threads $(THREADS) -no_splash -exit scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL)/picture.log; exit 1; }
 
+# Cell growth since synthesis and a density map of the final layout. The
+# picture is copied by hand to doc/density.png.
+DENSITY := $(CHECKS)/density
+PYTHON  ?= $(or $(PYTHON_EXE),python3)
+
+density: $(FINAL)/balaton_evr.def
+	@mkdir -p $(DENSITY)
+	FINAL_DB=$(BUILD)/final.odb SYNTH_NETLIST=$(BUILD)/synth/balaton_evr.v \
+	  $(call PNR_RUN,scripts/cell_growth.tcl) > $(DENSITY)/cell_growth.log 2>&1 \
+	  || { tail -5 $(DENSITY)/cell_growth.log; exit 1; }
+	sed -n '/^Kind/,/^Cell growth:/p' $(DENSITY)/cell_growth.log
+	FINAL_DB=$(BUILD)/final.odb DENSITY_DIR=$(DENSITY) \
+	  $(call PNR_RUN,scripts/density_map.tcl) > $(DENSITY)/density_map.log 2>&1 \
+	  || { tail -5 $(DENSITY)/density_map.log; exit 1; }
+	sed -n '/^Density:/,$$p' $(DENSITY)/density_map.log
+	$(PYTHON) scripts/density_picture.py $(DENSITY)/density.csv $(DENSITY)/outlines.csv $(DENSITY)/density.png
+
 # Hand-off views
-# Each corner's Liberty is written in a session of its own, since a session
-# with several corners gives the fast view the slow clock-to-output times.
-VIEW_CORNERS := slow typical fast
-views: $(VIEWS)/balaton_evr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/balaton_evr.$(corner).lib) \
-       $(foreach mode,$(MODES),$(VIEWS)/balaton_evr.$(mode).sdc)
-	cp $(FINAL)/balaton_evr.gds $(FINAL)/balaton_evr.v $(VIEWS)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(FINAL)/balaton_evr.$(corner).spef) $(VIEWS)/
+# Every Liberty is written in a session of its own, one for each mode and
+# corner, since a session with several corners gives the fast view the slow
+# clock-to-output times. The shift view leaves scan_en free, as the layout
+# constraints do, so that the chip can time it against scan_clk. An SDC is
+# written for each mode and corner, because its port budgets count from the
+# mean clock arrival, which moves with the corner. Logs and the at-speed run
+# stay in VIEW_WORK.
+VIEW_CORNERS  := slow typical fast
+LIBERTY_MODES := func shift
+LIBERTY_FREE_shift := scan_en
+VIEW_WORK     := $(CHECKS)/views
+view_mode      = $(word 1,$(subst ., ,$(1)))
+view_corner    = $(word 2,$(subst ., ,$(1)))
+
+VIEW_FILES = $(addprefix $(VIEWS)/balaton_evr.,gds lef v scan.txt atspeed.txt) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/balaton_evr.$(corner).spef) \
+  $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/balaton_evr.$(mode).$(corner).lib)) \
+  $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/balaton_evr.$(mode).$(corner).sdc))
+
+views: $(VIEW_FILES)
 	ls -l $(VIEWS)
 
-$(VIEWS)/balaton_evr.lef: $(FINAL)/balaton_evr.gds
+$(VIEWS)/balaton_evr.gds: $(FINAL)/balaton_evr.gds
 	@mkdir -p $(VIEWS)
-	FINAL_DB=$(BUILD)/final.odb LEF=$@ $(call PNR_RUN,scripts/write_lef.tcl) > $(VIEWS)/lef.log 2>&1 \
-	  || { tail -20 $(VIEWS)/lef.log; exit 1; }
+	cp $< $@
 
-$(VIEWS)/balaton_evr.%.lib: $(FINAL)/balaton_evr.def
+$(VIEWS)/balaton_evr.%.spef: $(FINAL)/balaton_evr.def
 	@mkdir -p $(VIEWS)
-	FINAL_DB=$(BUILD)/final.odb CORNER=$* SPEF=$(FINAL)/balaton_evr.$*.spef LIBERTY=$@ MODE_SDC=constraints/func.sdc \
-	  $(LAYOUT_ENV) $(call PNR_RUN,scripts/write_liberty.tcl) > $(VIEWS)/liberty_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS)/liberty_$*.log; exit 1; }
+	cp $(FINAL)/balaton_evr.$*.spef $@
 
-$(VIEWS)/balaton_evr.%.sdc: $(FINAL)/balaton_evr.def constraints/%.sdc
-	@mkdir -p $(VIEWS)
-	FINAL_DB=$(BUILD)/final.odb SPEF=$(FINAL)/balaton_evr.slow.spef MODE_SDC=constraints/$*.sdc SDC=$@ \
-	  $(LAYOUT_ENV) $(call PNR_RUN,scripts/write_mode_sdc.tcl) > $(VIEWS)/sdc_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
+$(VIEWS)/balaton_evr.lef: $(FINAL)/balaton_evr.def scripts/write_lef.tcl
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	FINAL_DB=$(BUILD)/final.odb LEF=$@ $(call PNR_RUN,scripts/write_lef.tcl) > $(VIEW_WORK)/lef.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/lef.log; exit 1; }
+	grep "^LEF:" $(VIEW_WORK)/lef.log
+
+# The netlist keeps the antenna diodes, since the SPEF names their pins
+$(VIEWS)/balaton_evr.v: $(FINAL)/balaton_evr.def scripts/write_netlist.tcl
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	STAGE_DB=$(BUILD)/final.odb NETLIST=$@ $(call PNR_RUN,scripts/write_netlist.tcl) > $(VIEW_WORK)/netlist.log 2>&1 \
+	  || { tail -5 $(VIEW_WORK)/netlist.log; exit 1; }
+
+$(VIEWS)/balaton_evr.%.lib: $(FINAL)/balaton_evr.def scripts/write_liberty.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	FINAL_DB=$(BUILD)/final.odb CORNER=$(call view_corner,$*) SPEF=$(FINAL)/balaton_evr.$(call view_corner,$*).spef \
+	  MODE_SDC=constraints/$(call view_mode,$*).sdc FREE_PORTS="$(LIBERTY_FREE_$(call view_mode,$*))" LIBERTY=$@ \
+	  $(LAYOUT_ENV) $(call PNR_RUN,scripts/write_liberty.tcl) > $(VIEW_WORK)/liberty.$*.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/liberty.$*.log; exit 1; }
+
+$(VIEWS)/balaton_evr.%.sdc: $(FINAL)/balaton_evr.def scripts/write_mode_sdc.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	FINAL_DB=$(BUILD)/final.odb CORNER=$(call view_corner,$*) SPEF=$(FINAL)/balaton_evr.$(call view_corner,$*).spef \
+	  MODE_SDC=constraints/$(call view_mode,$*).sdc SDC=$@ \
+	  $(LAYOUT_ENV) $(call PNR_RUN,scripts/write_mode_sdc.tcl) > $(VIEW_WORK)/sdc.$*.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/sdc.$*.log; exit 1; }
+	grep "^SDC:" $(VIEW_WORK)/sdc.$*.log
+
+# Scan chains: ports, clock domain, length and order
+$(VIEWS)/balaton_evr.scan.txt: $(FINAL)/balaton_evr.def scripts/scan_chains.tcl
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	FINAL_DB=$(BUILD)/final.odb CHAINS=$(VIEW_WORK)/scan_chains.txt ORDER=$@ \
+	  $(call PNR_RUN,scripts/scan_chains.tcl) > $(VIEW_WORK)/scan_chains.log 2>&1 \
+	  || { tail -5 $(VIEW_WORK)/scan_chains.log; exit 1; }
+
+# Controller pattern results: the at-speed run of both fast domains on the
+# view netlist with the slow corner's delays
+$(VIEW_WORK)/balaton_evr.slow.sdf: $(FINAL)/balaton_evr.def scripts/write_sdf.tcl
+	@mkdir -p $(VIEW_WORK)
+	CORNER=slow SDF=$@ $(CHECK_ENV) $(call PNR_RUN,scripts/write_sdf.tcl) > $(VIEW_WORK)/write_sdf.log 2>&1 \
+	  || { tail -5 $(VIEW_WORK)/write_sdf.log; exit 1; }
+
+$(VIEWS)/balaton_evr.atspeed.txt: $(VIEWS)/balaton_evr.v $(VIEWS)/balaton_evr.scan.txt $(VIEW_WORK)/balaton_evr.slow.sdf \
+                                  scripts/atspeed.sh tests/scan/atspeed_tb.sv
+	NETLIST=$(VIEWS)/balaton_evr.v CHAINS=$(VIEW_WORK)/scan_chains.txt SDF=$(VIEW_WORK)/balaton_evr.slow.sdf \
+	  WORK=$(VIEW_WORK)/atspeed RESULTS=$@.tmp SIM_FOUR_STATE="$(SIM_FOUR_STATE)" SIM_TIMED="$(SIM_TIMED)" \
+	  scripts/atspeed.sh > $(VIEW_WORK)/atspeed.log 2>&1 || { cat $(VIEW_WORK)/atspeed.log; exit 1; }
+	cat $(VIEW_WORK)/atspeed.log
+	mv $@.tmp $@
+
+# Our own checks of the views
+# The Liberty views must give the port slacks of the flat netlist with its
+# SPEF within LIBERTY_TOLERANCE, in the same mode and corner and with the
+# written SDC. Each written SDC must read without a warning and give the worst
+# setup and hold slack of the sign-off report within SDC_TOLERANCE. Sign-off
+# extracts the parasitics again with its own extractor, which moved the worst
+# slack by up to 0.1 ns against the flow's SPEF, while a fault in the SDC
+# moves it by a clock arrival or more. The sign-off report is the one that
+# make signoff writes, unless named.
+LIBERTY_TOLERANCE := 0.03
+SDC_TOLERANCE     := 0.15
+SIGNOFF_REPORT    ?= build/signoff/balaton_evr/report.json
+VIEW_CHECK_ENV     = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(BUILD)/lib/$(SRAM).lef $(LAYOUT_ENV)
+
+.PHONY: check-views check-view-cases
+check-views: $(VIEW_FILES)
+	@mkdir -p $(VIEW_WORK)
+	@status=0; \
+	FINAL_DB=$(BUILD)/final.odb LEF=$(VIEWS)/balaton_evr.lef \
+	  $(call PNR_RUN,scripts/check_lef.tcl) > $(VIEW_WORK)/check_lef.log 2>&1 || status=1; \
+	$(call CHECK_RESULT,$(VIEW_WORK)/check_lef.log) || status=1; \
+	$(foreach mode,$(LIBERTY_MODES),for corner in $(VIEW_CORNERS); do \
+	  for side in flat model; do \
+	    log=$(VIEW_WORK)/check_liberty.$(mode).$$corner.$$side.log; \
+	    SIDE=$$side MODE=$(mode) CORNER=$$corner FREE_PORTS="$(LIBERTY_FREE_$(mode))" NETLIST=$(VIEWS)/balaton_evr.v \
+	      SPEF=$(VIEWS)/balaton_evr.$$corner.spef SDC=$(VIEWS)/balaton_evr.$(mode).$$corner.sdc \
+	      LEF=$(VIEWS)/balaton_evr.lef LIBERTY=$(VIEWS)/balaton_evr.$(mode).$$corner.lib \
+	      SLACKS=$(VIEW_WORK)/flat.$(mode).$$corner.slacks WORK=$(VIEW_WORK) LIBERTY_TOLERANCE=$(LIBERTY_TOLERANCE) \
+	      $(VIEW_CHECK_ENV) $(call PNR_RUN,scripts/check_liberty.tcl) > $$log 2>&1 || status=1; \
+	    $(call CHECK_RESULT,$$log) || status=1; \
+	  done; \
+	done;) \
+	for mode in $(MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(VIEW_WORK)/check_sdc.$$mode.$$corner.log; \
+	    MODE=$$mode CORNER=$$corner SDC=$(VIEWS)/balaton_evr.$$mode.$$corner.sdc NETLIST=$(VIEWS)/balaton_evr.v \
+	      SPEF=$(VIEWS)/balaton_evr.$$corner.spef SIGNOFF_REPORT=$(SIGNOFF_REPORT) SDC_TOLERANCE=$(SDC_TOLERANCE) \
+	      $(VIEW_CHECK_ENV) $(call PNR_RUN,scripts/check_sdc.tcl) > $$log 2>&1 || status=1; \
+	    $(call CHECK_RESULT,$$log) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Each check of the views must fail on its bad input from tests/cases. The
+# target has no prerequisites, so that check-cases can call it once the views
+# exist without a rebuild of anything.
+VIEW_FAULTS     := $(VIEW_WORK)/faults
+VIEW_CASE_FILES := $(addprefix $(VIEWS)/balaton_evr.,lef v slow.spef func.slow.lib func.slow.sdc)
+
+check-view-cases:
+	@mkdir -p $(VIEW_FAULTS)
+	@status=0; \
+	tests/cases/lef_fault.sh $(VIEWS)/balaton_evr.lef $(VIEW_FAULTS)/balaton_evr.lef; \
+	FINAL_DB=$(BUILD)/final.odb LEF=$(VIEW_FAULTS)/balaton_evr.lef \
+	  $(call PNR_RUN,scripts/check_lef.tcl) > $(VIEW_FAULTS)/check_lef.log 2>&1; \
+	$(call EXPECT_MISS,check_lef); \
+	for check in "pin shapes" "met3 obstruction" "met5 obstruction"; do \
+	  grep -q "^FAIL lef $$check" $(VIEW_FAULTS)/check_lef.log || { echo "check_lef missed its planted fault: $$check"; status=1; }; \
+	done; \
+	tests/cases/liberty_fault.sh $(VIEWS)/balaton_evr.func.slow.lib $(VIEW_FAULTS)/balaton_evr.func.slow.lib; \
+	for side in flat model; do \
+	  SIDE=$$side MODE=func CORNER=slow NETLIST=$(VIEWS)/balaton_evr.v SPEF=$(VIEWS)/balaton_evr.slow.spef \
+	    SDC=$(VIEWS)/balaton_evr.func.slow.sdc LEF=$(VIEWS)/balaton_evr.lef LIBERTY=$(VIEW_FAULTS)/balaton_evr.func.slow.lib \
+	    SLACKS=$(VIEW_FAULTS)/flat.func.slow.slacks WORK=$(VIEW_FAULTS) LIBERTY_TOLERANCE=$(LIBERTY_TOLERANCE) \
+	    $(VIEW_CHECK_ENV) $(call PNR_RUN,scripts/check_liberty.tcl) > $(VIEW_FAULTS)/check_liberty.$$side.log 2>&1; \
+	done; \
+	$(call EXPECT_MISS,check_liberty); \
+	grep -q "^FAIL liberty func slow output delay: .* at trig_pulse\[0\]" $(VIEW_FAULTS)/check_liberty.model.log \
+	  || { echo "check_liberty missed the slow arc of trig_pulse[0]"; status=1; }; \
+	tests/cases/sdc_fault.sh $(VIEWS)/balaton_evr.func.slow.sdc $(VIEW_FAULTS)/balaton_evr.func.slow.sdc; \
+	MODE=func CORNER=slow SDC=$(VIEW_FAULTS)/balaton_evr.func.slow.sdc NETLIST=$(VIEWS)/balaton_evr.v \
+	  SPEF=$(VIEWS)/balaton_evr.slow.spef SIGNOFF_REPORT=$(SIGNOFF_REPORT) SDC_TOLERANCE=$(SDC_TOLERANCE) \
+	  $(VIEW_CHECK_ENV) $(call PNR_RUN,scripts/check_sdc.tcl) > $(VIEW_FAULTS)/check_sdc.log 2>&1; \
+	$(call EXPECT_MISS,check_sdc); \
+	for check in "sources" "warnings" "worst hold"; do \
+	  grep -q "^FAIL sdc func slow: .*$$check" $(VIEW_FAULTS)/check_sdc.log || { echo "check_sdc missed its planted fault: $$check"; status=1; }; \
+	done; \
+	grep -h "^PASS\|^NOTE\|^FAIL" $(VIEW_FAULTS)/*.log; \
+	exit $$status
 
 # Our own checks on the final layout
 # Each prints its figures and fails on a miss or when it cannot run. All of
@@ -231,9 +381,13 @@ own-checks: $(FINAL)/balaton_evr.def
 	    done; \
 	  done; \
 	done; \
-	for check in hold_buffers utilization; do \
-	  $(CHECK_ENV) $(call PNR_RUN,scripts/$$check.tcl) > $(CHECKS)/$$check.log 2>&1 || status=1; \
-	  $(call CHECK_RESULT,$(CHECKS)/$$check.log) || status=1; \
+	$(CHECK_ENV) $(call PNR_RUN,scripts/hold_buffers.tcl) > $(CHECKS)/hold_buffers.log 2>&1 || status=1; \
+	$(call CHECK_RESULT,$(CHECKS)/hold_buffers.log) || status=1; \
+	for stage in floorplan routed; do \
+	  log=$(CHECKS)/utilization.$$stage.log; \
+	  STAGE=$$stage FLOORPLAN_DB=$(BUILD)/floorplan.odb SYNTH_NETLIST=$(BUILD)/synth/balaton_evr.v $(CHECK_ENV) \
+	    $(call PNR_RUN,scripts/utilization.tcl) > $$log 2>&1 || status=1; \
+	  $(call CHECK_RESULT,$$log) || status=1; \
 	done; \
 	FINAL_DB=$(BUILD)/final.odb CHAINS=$(CHECKS)/scan_chains.txt \
 	  $(call PNR_RUN,scripts/scan_chains.tcl) > $(CHECKS)/scan_chains.log 2>&1 || status=1; \
@@ -255,7 +409,7 @@ own-checks: $(FINAL)/balaton_evr.def
 FAULTS = $(CHECKS)/faults
 EXPECT_MISS = if [ $$? -eq 0 ]; then echo "$(1) passed its bad input"; status=1; else echo "$(1) failed on its bad input, as it must"; fi
 
-check-cases: $(FINAL)/balaton_evr.def
+check-cases: $(FINAL)/balaton_evr.def $(VIEW_CASE_FILES)
 	@mkdir -p $(FAULTS)
 	@status=0; \
 	tests/cases/clock_spef_fault.sh $(FINAL)/balaton_evr.slow.spef $(FAULTS)/balaton_evr.slow.spef; \
@@ -268,7 +422,7 @@ check-cases: $(FINAL)/balaton_evr.def
 	$(CHECK_ENV) FINAL_DB=$(FAULTS)/hold.odb $(call PNR_RUN,scripts/hold_buffers.tcl) > $(FAULTS)/hold_buffers.log 2>&1; \
 	$(call EXPECT_MISS,hold_buffers); \
 	FINAL_DB=$(BUILD)/final.odb FAULTY_DB=$(FAULTS)/cells.odb $(call PNR_RUN,tests/cases/cell_area_fault.tcl) > $(FAULTS)/cell_fault.log 2>&1; \
-	$(CHECK_ENV) FINAL_DB=$(FAULTS)/cells.odb $(call PNR_RUN,scripts/utilization.tcl) > $(FAULTS)/utilization.log 2>&1; \
+	STAGE=routed $(CHECK_ENV) FINAL_DB=$(FAULTS)/cells.odb $(call PNR_RUN,scripts/utilization.tcl) > $(FAULTS)/utilization.log 2>&1; \
 	$(call EXPECT_MISS,utilization); \
 	tests/cases/scan_length_fault.sh $(CHECKS)/scan_chains.txt $(FAULTS)/scan_chains.txt; \
 	NETLIST=$(FINAL)/balaton_evr.v CHAINS=$(FAULTS)/scan_chains.txt WORK=$(FAULTS)/scan \
@@ -283,11 +437,17 @@ check-cases: $(FINAL)/balaton_evr.def
 	  scripts/atspeed.sh > $(FAULTS)/atspeed.log 2>&1; \
 	$(call EXPECT_MISS,atspeed); \
 	grep -h "^PASS\|^MISS\|^NOTE\|^FAIL" $(FAULTS)/*.log; \
+	$(MAKE) --no-print-directory check-view-cases || status=1; \
 	exit $$status
 
 # Sign-off: the whole build from the checkout, the sign-off command, our checks
+# of the layout and of the views, the latter against this run's report
+SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
-	signoff run signoff/balaton_evr.toml || status=1; \
+	signoff run signoff/balaton_evr.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-cases || status=1; \
+	$(MAKE) --no-print-directory density || status=1; \
 	exit $$status

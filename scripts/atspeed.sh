@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# At-speed transition pattern through each fast domain of the final netlist (NETLIST, CHAINS, SDF, WORK)
+# At-speed transition pattern through each fast domain of the final netlist (NETLIST, CHAINS, SDF, WORK, RESULTS optional)
 set -euo pipefail
 
 fail() {
@@ -77,7 +77,8 @@ for domain in 1 2; do
   fi
   # shellcheck disable=SC2086
   $SIM_TIMED -f "$WORK/timed.f" --top atspeed_tb "${plusargs[@]}" +domain=$domain +sdf="$(realpath "$WORK/timed.sdf")" \
-    +expected="$WORK/reference$domain.txt" +unload="$WORK/timed$domain.txt" > "$WORK/timed$domain.log" 2>&1 &
+    +expected="$WORK/reference$domain.txt" +unload="$WORK/timed$domain.txt" +results="$WORK/results$domain.txt" \
+    > "$WORK/timed$domain.log" 2>&1 &
   timed_pids[domain]=$!
 done
 timed_status=()
@@ -113,5 +114,38 @@ done
 
 if [ "$failed" -ne 0 ]; then
   fail "see the lines above and the logs in $WORK"
+fi
+
+# Results of both domains in one file
+if [ -n "${RESULTS:-}" ]; then
+  for domain in 1 2; do
+    [ -s "$WORK/results$domain.txt" ] || fail "the timed run of domain $domain wrote no results"
+  done
+  {
+    echo "# At-speed transition patterns of balaton_evr, one for each fast domain, written by"
+    echo "# scripts/atspeed.sh: the final netlist with its slow-corner SDF, and the same"
+    echo "# netlist without delays for the expected values."
+    echo "#"
+    echo "# The testbench holds test_mode high, test_domain at the domain, the resets"
+    echo "# inactive and the functional inputs still. It shifts the pattern in on"
+    echo "# scan_clk, lowers scan_en for 30 fast periods and shifts the chains out."
+    echo "# Each domain gives the time at which scan_en fell and the two pulses that its"
+    echo "# clock controller passed (launch, then capture), taken at the controller's"
+    echo "# output and from the rising edge at the domain's clock port. Each chain then"
+    echo "# gives three strings of 0, 1 and x (unknown):"
+    echo "#"
+    echo "#   shifted_in  the bits applied at scan_in that stay in the chain, in the"
+    echo "#               order applied"
+    echo "#   expected    the unload of the run without delays, in the order unloaded"
+    echo "#   unloaded    the unload of the timed run, in the order unloaded"
+    echo "#"
+    echo "# Character k of each string is the flop k places from scan_out, position"
+    echo "# LENGTH - k in the scan chain description. Chains of the other domains"
+    echo "# shift their bits through unchanged."
+    for domain in 1 2; do
+      echo
+      cat "$WORK/results$domain.txt"
+    done
+  } > "$RESULTS"
 fi
 echo "PASS atspeed: clk_rx and clk_evt each took two pulses 9.09 ns apart, and the routed netlist at the slow corner unloaded as the zero-delay run"

@@ -99,6 +99,7 @@ module atspeed_tb;
   bit pattern [CHAINS][MAX_LENGTH];
   logic unload [CHAINS][MAX_LENGTH];
   int longest;
+  string expected_text [CHAINS];
   string problems [$];
 
   function automatic string bit_text(logic value);
@@ -109,6 +110,7 @@ module atspeed_tb;
     string sdf_file;
     string unload_file;
     string expected_file;
+    string results_file;
     string summary;
     realtime fall_time;
     bit [15:0] lfsr;
@@ -300,6 +302,7 @@ module atspeed_tb;
         if ($fscanf(file, "%d %s", index, text) != 2 || index != chain || text.len() != length[chain]) begin
           $fatal(1, "%s does not hold chain %0d with %0d bits", expected_file, chain, length[chain]);
         end
+        expected_text[chain] = text;
         chain_wrong = 0;
         for (int bit_index = 0; bit_index < length[chain]; bit_index++) begin
           chain_wrong += (bit_text(unload[chain][bit_index]) != text.substr(bit_index, bit_index));
@@ -314,6 +317,45 @@ module atspeed_tb;
       if (wrong != 0) begin
         problems.push_back($sformatf("%0d bits differ from the reference run", wrong));
       end
+    end
+
+    // Results for the hand-off
+    // Character k of each string is the bit of the flop k places from
+    // scan_out: the k-th bit unloaded, and the k-th of the bits shifted in
+    // that stay in the chain.
+    if ($value$plusargs("results=%s", results_file)) begin
+      int file;
+      realtime rises [$];
+      realtime delays [$];
+      string clock_name;
+      file = $fopen(results_file, "w");
+      if (file == 0) begin
+        $fatal(1, "cannot write %s", results_file);
+      end
+      rises = (domain == 1) ? rx_rises : evt_rises;
+      delays = (domain == 1) ? rx_delays : evt_delays;
+      clock_name = (domain == 1) ? "clk_rx" : "clk_evt";
+      $fdisplay(file, "domain %0d %s", domain, clock_name);
+      $fdisplay(file, "scan_en_fall %.3f ns", fall_time);
+      foreach (rises[index]) begin
+        $fdisplay(file, "pulse %0d %.3f ns, %.3f ns after scan_en fell, %.3f ns after the %s port edge", index + 1,
+                  rises[index], rises[index] - fall_time, delays[index], clock_name);
+      end
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        string shifted;
+        string unloaded;
+        shifted = "";
+        unloaded = "";
+        for (int bit_index = 0; bit_index < length[chain]; bit_index++) begin
+          shifted = {shifted, pattern[chain][longest - length[chain] + bit_index] ? "1" : "0"};
+          unloaded = {unloaded, bit_text(unload[chain][bit_index])};
+        end
+        $fdisplay(file, "chain %0d %s", chain, captured[chain] ? "captured" : "shifted_through");
+        $fdisplay(file, "  shifted_in %s", shifted);
+        $fdisplay(file, "  expected   %s", (expected_text[chain] == "") ? "-" : expected_text[chain]);
+        $fdisplay(file, "  unloaded   %s", unloaded);
+      end
+      $fclose(file);
     end
 
     if (problems.size() != 0) begin
