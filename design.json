@@ -85,7 +85,8 @@
    "+test=carry",
    "+test=permit",
    "+test=relock",
-   "+test=order"
+   "+test=order",
+   "+test=cut_burst"
   ]
  },
  "spec": "doc/spec.rst",

@@ -485,6 +485,31 @@ package evr_model_pkg;
       return worst;
     endfunction
 
+    // Largest backlog of the cut queue alone for cut records with P in [first, last]. The
+    // writer serves that queue first, so fired records do not add to it. The queue is taken
+    // as unbounded and a record as queued in its cycle P.
+    function int cut_backlog(int first = 0, int last = WINDOW + DRAIN);
+      int arrivals[int];
+      int level = 0;
+      int worst = 0;
+      int start = 0;
+      int stop  = -1;
+      foreach (cut_start[i])
+        if (cut_start[i] >= first && cut_start[i] <= last)
+          arrivals[cut_start[i]] = arrivals.exists(cut_start[i]) ? arrivals[cut_start[i]] + 1 : 1;
+      if (arrivals.first(start))
+        void'(arrivals.last(stop));
+      for (int cycle = start; cycle <= stop; cycle++) begin
+        if (arrivals.exists(cycle))
+          level += arrivals[cycle];
+        if (level > worst)
+          worst = level;
+        if (level > 0)
+          level--;
+      end
+      return worst;
+    endfunction
+
     function int total_records();
       return fired.size() + cuts.size();
     endfunction

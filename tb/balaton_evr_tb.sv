@@ -16,6 +16,7 @@ module balaton_evr_tb;
   realtime scan_period;
   realtime evt_phase;
   int      evt_slip_cycles;
+  realtime evt_phase_step;
 
   logic clk_rx;
   logic clk_evt;
@@ -102,17 +103,19 @@ module balaton_evr_tb;
   realtime           window_latency;
   logic [31:0]       scratch;
 
-  // Clock generators; clk_evt can slip whole cycles as a PLL phase step would. Each waits
-  // a fixed time first, so that it reads the periods that the main process sets at time 0
-  // even from a start in which every variable is filled at random.
+  // Clock generators; clk_evt can slip whole cycles as a PLL phase step would, or move to
+  // another phase as a relock can. Each waits a fixed time first, so that it reads the
+  // periods that the main process sets at time 0 even from a start in which every
+  // variable is filled at random.
   initial begin
     clk_evt = 1'b0;
     #1;
     #(evt_phase - 1.0);
     forever begin
-      if (evt_slip_cycles != 0) begin
-        #(evt_slip_cycles * evt_period);
+      if (evt_slip_cycles != 0 || evt_phase_step != 0.0) begin
+        #(evt_slip_cycles * evt_period + evt_phase_step);
         evt_slip_cycles = 0;
+        evt_phase_step  = 0.0;
       end
       clk_evt = 1'b1;
       #(evt_period / 2);
@@ -1535,12 +1538,14 @@ module balaton_evr_tb;
 
     // DR-4: a clk_evt slip, a lock drop and a clk_rx reset keep the event-to-window latency.
     // Each hits an announced shot before its start event, and evt_rst_n returns the
-    // block to idle between shots. The last shot then takes all three while open.
+    // block to idle between shots. A relock half a period later then moves only the
+    // fraction that the phase adds. The last shot takes the first three while open.
     function string disturbance(int step);
       case (step)
         0:       return "a slip of two clk_evt cycles";
         1:       return "a lock drop";
-        default: return "rx_rst_n";
+        2:       return "rx_rst_n";
+        default: return "a relock half a period later";
       endcase
     endfunction
 
@@ -1559,14 +1564,38 @@ module balaton_evr_tb;
             @(posedge clk_evt);
           lock_request = 1'b1;
         end
-        default:
+        2:
           pulse_rx_reset(8);
+        default: begin
+          @(posedge clk_evt);
+          lock_request = 1'b0;
+          repeat (20)
+            @(posedge clk_evt);
+          @(negedge clk_evt);
+          evt_phase_step = evt_period / 2;
+          repeat (30)
+            @(posedge clk_evt);
+          lock_request = 1'b1;
+        end
       endcase
     endtask
+
+    // The latency is the time from the clk_rx edge that samples the start event to the
+    // next clk_evt edge, plus whole cycles that no relock changes. A clk_rx domain that
+    // took its words on the falling edge would cross one cycle earlier or later at one of
+    // the two phases, so the whole cycles are compared across the relock.
+    function realtime latency_after_relock(realtime first_latency);
+      realtime fraction;
+      fraction = first_latency - evt_period * $floor(first_latency / evt_period);
+      if (fraction + evt_period / 2 < evt_period)
+        return first_latency + evt_period / 2;
+      return first_latency - evt_period / 2;
+    endfunction
 
     task test_relock();
       evr_shot_model model = new();
       realtime       first_latency;
+      realtime       expected_latency;
       logic [31:0]   value;
       bit            ok;
       int            restarts;
@@ -1576,7 +1605,7 @@ module balaton_evr_tb;
       open_shot(41, 8'h21);
       first_latency = window_latency;
 
-      for (int step = 0; step < 3; step++) begin
+      for (int step = 0; step < 4; step++) begin
         pulse_evt_reset(16);
         raw_read(ADDR_ID, value, ok);
         wait_running();
@@ -1588,9 +1617,10 @@ module balaton_evr_tb;
         wait_running();
         check_restart(restarts, {"after ", disturbance(step)});
         open_shot(42 + step, 8'h21, 0, 0);
-        if (window_latency - first_latency > 0.001 || first_latency - window_latency > 0.001)
-          report_error($sformatf("event-to-window latency %.3f ns after %s, was %.3f ns",
-                                 window_latency, disturbance(step), first_latency));
+        expected_latency = step == 3 ? latency_after_relock(first_latency) : first_latency;
+        if (window_latency - expected_latency > 0.001 || expected_latency - window_latency > 0.001)
+          report_error($sformatf("event-to-window latency %.3f ns after %s, expected %.3f ns (%.3f ns before)",
+                                 window_latency, disturbance(step), expected_latency, first_latency));
       end
 
       // All three in one open window, with pulses before, between and after them
@@ -1601,11 +1631,11 @@ module balaton_evr_tb;
         model.channel[c] = make_channel(2 + c, c, 8 * c, c);
       for (int i = 0; i < 32; i++)
         model.add(0, make_entry(1000 + 500 * i, (13 * i) % 64, 8'(1 << (i % 8))));
-      model.shot_number = 45;
+      model.shot_number = 46;
       model.predict();
       load_channels(model);
       load_entries(model);
-      open_shot(45, 8'h21);
+      open_shot(46, 8'h21);
       for (int step = 0; step < 3; step++) begin
         wait_count(4000 + 4000 * step);
         read_restarts(restarts, fill);
@@ -1695,6 +1725,101 @@ module balaton_evr_tb;
         $display("note: the fired queue took the whole burst of %0d records", burst_logged);
       else
         $display("fired queue overflow: %0d of %0d burst records logged", burst_logged, 20 * SLICES);
+    endtask
+
+    // R3-3: one permit fall with a pulse pending on every slice in every cycle of the
+    // longest delay. Every channel has width 1, coarse 15 and a fine trim of 63, so every
+    // vernier carries and each pulse starts 20 cycles after its match. Entries fire in
+    // every cycle on alternating halves, first on slice 0 alone and later on every slice,
+    // and the class 0 permit falls once in each burst. The bursts begin early enough that
+    // their first pulses reach the pins.
+
+    localparam int BURST_ONE_FALL = 3000;
+    localparam int BURST_ALL_FALL = 5000;
+    localparam int BURST_SPLIT    = 4000;
+
+    task add_burst(evr_shot_model model, int slice, int first, int last);
+      for (int offset = first; offset <= last; offset++)
+        model.add(slice, make_entry(offset, 1 + (7 * offset + 5 * slice) % 63,
+                                    (offset + slice) % 2 == 0 ? 8'h0F : 8'hF0));
+    endtask
+
+    // Records of one kind in a list, counted below and from the split on
+    function void count_records(logic [63:0] records[$], bit cut, output int early,
+                                output int late);
+      early = 0;
+      late  = 0;
+      foreach (records[i])
+        if (records[i][63] == cut) begin
+          if ((cut ? records[i][58:40] : records[i][58:41]) < BURST_SPLIT)
+            early++;
+          else
+            late++;
+        end
+    endfunction
+
+    task test_cut_burst();
+      evr_shot_model model = new();
+      logic [63:0]   logged[$];
+      logic [31:0]   log_drop;
+      int            cut_one;
+      int            cut_all;
+      int            cut_one_logged;
+      int            cut_all_logged;
+      int            fired_one;
+      int            fired_all;
+      int            fired_one_logged;
+      int            fired_all_logged;
+      int            pulses_logged;
+      int            demand_one;
+      int            demand_all;
+
+      wait_running();
+      for (int c = 0; c < CHANNELS; c++)
+        model.channel[c] = make_channel(1, 15, 63, 0);
+      add_burst(model, 0, BURST_ONE_FALL - 22, BURST_ONE_FALL + 4);
+      for (int s = 0; s < SLICES; s++)
+        add_burst(model, s, BURST_ALL_FALL - 20, BURST_ALL_FALL + 1);
+      model.shot_number = 51;
+      model.predict();
+      load_channels(model);
+      load_entries(model);
+      open_shot(51, 8'h21);
+
+      set_permit(model, BURST_ONE_FALL, 8'hFE);
+      set_permit(model, BURST_ONE_FALL + 100, 8'hFF);
+      set_permit(model, BURST_ALL_FALL, 8'hFE);
+      set_permit(model, BURST_ALL_FALL + 100, 8'hFF);
+      model.predict();
+      close_shot();
+      check_closed_shot(model, logged);
+      read_reg(ADDR_LOG_DROP, log_drop);
+      pulses_logged = board.check_pulses_logged(model, logged);
+
+      // Figures of each burst. The log and LOG_DROP have been checked against the model
+      // above, so what a burst lacks in the log is what LOG_DROP counted for it.
+      count_records(model.cuts, 1, cut_one, cut_all);
+      count_records(model.fired, 0, fired_one, fired_all);
+      count_records(logged, 1, cut_one_logged, cut_all_logged);
+      count_records(logged, 0, fired_one_logged, fired_all_logged);
+      demand_one = model.cut_backlog(0, BURST_SPLIT - 1);
+      demand_all = model.cut_backlog(BURST_SPLIT);
+      check_value("cut records of the slice 0 burst in the log", cut_one_logged, cut_one);
+      check_value("fired records of the slice 0 burst in the log", fired_one_logged, fired_one);
+      check_value("pulses with their fired record in the log", pulses_logged, model.pulses.size());
+      $display("slice 0 burst: %0d cut and %0d fired records expected, %0d and %0d logged, cut queue demand %0d",
+               cut_one, fired_one, cut_one_logged, fired_one_logged, demand_one);
+      $display("all-slice burst: %0d cut and %0d fired records expected, %0d and %0d logged, cut queue demand %0d",
+               cut_all, fired_all, cut_all_logged, fired_all_logged, demand_all);
+      $display("LOG_DROP: %0d cut and %0d fired records; %0d pulses on the pins, %0d of them logged",
+               log_drop[31:16], log_drop[15:0], model.pulses.size(), pulses_logged);
+      $display("FIGURE cut_burst_cut_expected %0d", cut_all);
+      $display("FIGURE cut_burst_cut_logged %0d", cut_all_logged);
+      $display("FIGURE cut_burst_cut_dropped %0d", log_drop[31:16]);
+      $display("FIGURE cut_burst_fired_expected %0d", fired_all);
+      $display("FIGURE cut_burst_fired_dropped %0d", log_drop[15:0]);
+      $display("FIGURE cut_burst_cut_queue_demand %0d", demand_all);
+      $display("FIGURE cut_burst_pulses_logged %0d", pulses_logged);
     endtask
 
     // Test modes. The chains are stitched in the layout flow, so in the RTL a flop that
@@ -1829,6 +1954,7 @@ module balaton_evr_tb;
         "permit":    test_permit();
         "relock":    test_relock();
         "order":     test_order();
+        "cut_burst": test_cut_burst();
         "modes":     test_modes();
         default:     report_error($sformatf("unknown test %s", test_name));
       endcase
@@ -1853,6 +1979,7 @@ module balaton_evr_tb;
 
     error_count     = 0;
     evt_slip_cycles = 0;
+    evt_phase_step  = 0.0;
     scan_clock_run  = 1;
     ring_frozen     = 0;
     period_ns       = 9.09;
@@ -1880,6 +2007,7 @@ module balaton_evr_tb;
       "relock":    watchdog_us = 1000;
       "permit":    watchdog_us = 3500;
       "order":     watchdog_us = 5000;
+      "cut_burst": watchdog_us = 5000;
       "modes":     watchdog_us = 300;
       default:     watchdog_us = 4000;
     endcase

@@ -112,6 +112,40 @@ package evr_scoreboard_pkg;
       check_value("LOG_DROP cut", log_drop[31:16], missing_cut);
     endfunction
 
+    // Each expected pulse, which compare_pulses has matched to the pins, against the fired
+    // records of the log: the record of its match cycle must mark its channel as fired.
+    // Returns the number of pulses so logged.
+    function int check_pulses_logged(evr_shot_model model, logic [63:0] logged[$]);
+      logic [7:0] fired_bits[longint];
+      int         found;
+      int         missing;
+      found   = 0;
+      missing = 0;
+      foreach (logged[i])
+        if (!logged[i][63]) begin
+          longint key;
+          key = (longint'(logged[i][62:59]) << 20) + longint'(logged[i][58:41]);
+          fired_bits[key] = (fired_bits.exists(key) ? fired_bits[key] : 8'h00) | logged[i][34:27];
+        end
+      foreach (model.pulses[i]) begin
+        longint key;
+        int     slice;
+        int     bit_index;
+        slice     = model.pulses[i].channel / 8;
+        bit_index = model.pulses[i].channel % 8;
+        key       = (longint'(slice) << 20) + longint'(model.pulses[i].match);
+        if (fired_bits.exists(key) && fired_bits[key][bit_index]) begin
+          found++;
+        end else begin
+          missing++;
+          if (missing <= 8)
+            report_error($sformatf("pulse of channel %0d at %0d (offset %0d) has no fired record in the log",
+                                   model.pulses[i].channel, model.pulses[i].start, model.pulses[i].match));
+        end
+      end
+      return found;
+    endfunction
+
     // Records that the log must hold when nothing was dropped
     function void compare_counts(evr_shot_model model, int log_count, logic [31:0] log_drop,
                                  logic [31:0] order_err);

@@ -26,7 +26,7 @@ BENCH_FILES := model/evr_model_pkg.sv tb/evr_scoreboard.sv tb/evr_stream_driver.
 # Runs of the top-level testbench; a run without arguments of its own is +test=NAME.
 # The sign-off configuration lists the same plusargs.
 BENCH_RUNS := workload resets reset_min_3 reset_min_8 stream ring overlap carry permit \
-              relock order modes
+              relock order cut_burst modes
 RUN_ARGS_reset_min_3 := +test=reset_min +seed=3
 RUN_ARGS_reset_min_8 := +test=reset_min +seed=8
 run_args = $(or $(RUN_ARGS_$(1)),+test=$(1))
