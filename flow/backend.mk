@@ -58,12 +58,15 @@ ROUTE_SETTINGS = \
 # sign-off's rules: setup at the slow corner and hold at the fast one in the
 # layout constraints, then hold in the capture mode's own constraints, whose
 # port budgets count from the mean scan_clk arrival of that mode alone.
+# The router's extractor reads long wires lighter than sign-off's: a setup
+# path that the round left at +0.12 ns missed by 1 ps at sign-off (run R17),
+# so the setup round aims at 0.25 ns.
 FILL_CELLS := $(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))
 ECO_ROUNDS := setup:slow:$(BACKEND_SDC):setup hold:fast:$(BACKEND_SDC):hold \
               capture:fast:constraints/capture.sdc:hold
 ECO_SETTINGS = \
   TIE_PADDING_TCL=flow/tie_padding.tcl \
-  ECO_SETUP_MARGIN=0.10 \
+  ECO_SETUP_MARGIN=0.25 \
   ECO_HOLD_MARGIN=0.05 \
   ROUTE_LAYER_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" \
   ECO_ROUNDS="$(ECO_ROUNDS)"
@@ -91,7 +94,7 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 $(BUILD)/cts.hash:   HASHED = $(BUILD)/place.hash $(BUILD)/cts.settings flow/cts.tcl flow/post_cts.tcl flow/tie_padding.tcl $(SDC_FILES)
 $(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl flow/tie_padding.tcl
 $(BUILD)/eco.hash:   HASHED = $(BUILD)/route.hash $(BUILD)/eco.settings flow/eco.tcl flow/tie_padding.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
-$(BUILD)/final.hash: HASHED = $(BUILD)/eco.hash $(BUILD)/final.settings flow/fill_keepout.tcl flow/final.tcl scripts/gds_pins.py
+$(BUILD)/final.hash: HASHED = $(BUILD)/eco.hash $(BUILD)/final.settings flow/fill_keepout.tcl flow/final.tcl scripts/extract_spef.tcl scripts/gds_pins.py
 
 $(BUILD)/cts.hash:   $(BUILD)/place.def $(BUILD)/cts.settings
 $(BUILD)/route.hash: $(BUILD)/cts.def $(BUILD)/route.settings
@@ -160,6 +163,14 @@ $(FINAL)/balaton_evr.def: $(BUILD)/final.hash $(BUILD)/lib/$(SRAM).lef
 	$(call save_stage,6_final,final)
 	cp $(RESULTS)/6_final.v $(FINAL)/balaton_evr.v
 	cp $(BUILD)/synth/balaton_evr.v $(FINAL)/balaton_evr.synth.v
+	@pids=""; for corner in slow:max typical:nom fast:min; do \
+	  IFS=: read -r name rules <<< "$$corner"; \
+	  LEFS="$(TECH_LEF) $(CELL_LEF_COPY) $(BUILD)/lib/$(SRAM).lef" DEF=$(RESULTS)/6_final.def \
+	  RULES=$(RCX_DIR)/rules.openrcx.sky130A.$$rules.calibre SPEF=$(FINAL)/balaton_evr.$$name.spef \
+	  openroad -threads 1 -no_splash -exit scripts/extract_spef.tcl > $(FINAL)/extract_$$name.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -5 $(FINAL)/extract_*.log; exit 1; fi
 	FINAL=$(FINAL) FINAL_DB=$(BUILD)/final.odb RCX_DIR=$(RCX_DIR) $(LAYOUT_ENV) \
 	  $(call PNR_RUN,flow/final.tcl) > $(FINAL)/final.log 2>&1 || { tail -20 $(FINAL)/final.log; exit 1; }
 	cat $(FINAL)/timing_summary.txt

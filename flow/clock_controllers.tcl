@@ -6,7 +6,8 @@
 # the flops went to the test pins and put 2 mm of wire on the clock port.
 # A reset synchronizer goes beside its reset pin for the same reason: in the
 # test modes the pin bypasses the synchronizer and reaches every register
-# through its mux within one cycle.
+# through its mux within one cycle. The clk_evt one moves on to the middle
+# of its registers once they are placed (flow/scan_stitch.tcl).
 
 set block [ord::get_db_block]
 

@@ -1,4 +1,4 @@
-# Extracted parasitics and timing of the final layout at each corner
+# Timing of the final layout at each corner, on its extracted parasitics
 
 set final $::env(FINAL)
 set corners {slow typical fast}
@@ -6,7 +6,6 @@ set libraries [dict create \
   slow    [list $::env(LIB_SLOW) $::env(SRAM_LIB)] \
   typical [list $::env(LIB_TYPICAL) $::env(SRAM_LIB)] \
   fast    [list $::env(LIB_FAST) $::env(SRAM_LIB)]]
-set rules [dict create slow max typical nom fast min]
 
 define_corners {*}$corners
 foreach corner $corners {
@@ -16,13 +15,7 @@ foreach corner $corners {
 }
 read_db $::env(FINAL_DB)
 
-# Parasitics, with the kit's rules that sign-off takes for each corner
-foreach corner $corners {
-  set rules_file $::env(RCX_DIR)/rules.openrcx.sky130A.[dict get $rules $corner].calibre
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules_file
-  write_spef $final/balaton_evr.$corner.spef
-}
+# Parasitics of each corner, extracted from the DEF with sign-off's rules
 foreach corner $corners {
   read_spef -corner $corner $final/balaton_evr.$corner.spef
 }
