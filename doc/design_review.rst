@@ -220,8 +220,11 @@ Third review
        outline to 7.12 mm2, over the 7 mm2 limit, so the queue stays at 128
        and the specification states the bound and that LOG_DROP counts the
        drops of the worst case
-     - Open. Bench run ``test=permit`` checks 72 cut records from one fall
-       with no drop. The 180-record case is derived, not simulated
+     - Open as a stated bound. Bench run ``test=permit`` checks 72 cut
+       records from one fall with no drop. Bench run ``test=cut_burst``
+       drives the worst case and finds 171 cut records (19 match cycles per
+       slice, not 20): 145 logged and 26 dropped, with 53 fired records of
+       the cut pulses dropped too, every drop counted in LOG_DROP
    * - R3-4
      - At D = 12 the read side runs with a seen fill of 13, and the write
        pointer it sees lags by up to three words, so the real fill reaches 16

@@ -329,13 +329,18 @@ merged per slice and cycle into one cut record with an 8-bit channel mask and
 go into a separate cut queue of 128 records, in slice order within one
 cycle. One permit fall with every slice carrying one burst at eight different
 trims causes at most 8 x SLICES = 72 cut records, so the queue holds them
-all. The worst case is larger: the output check sees a fall one cycle before
-the decision does, so a slice that fires every cycle at delays up to 16 can
-have pulses of 20 match cycles pending, one cut record each, 180 records
-over about 20 cycles. The queue then drops up to about 50 of them, which
-LOG_DROP counts, so software knows that the log is incomplete. A queue of
-256 records would hold them but costs about 6,700 cells, which takes the
-outline over 7 mm2.
+all. The worst case is larger. A slice that fires every cycle at delay 16
+with width 1 has the pulses of 19 match cycles pending when a permit falls
+(the output check sees the fall one cycle before the decision does), one cut
+record each, so one fall under every slice gives 171 cut records within
+about 20 cycles. The testbench run ``test=cut_burst`` drives exactly this
+case. Of the 171 cut records, 145 are logged and 26 dropped, and the fired
+queue, which the writer serves only while the cut queue is empty, drops 53
+fired records of the same cut pulses. Every dropped record is counted in
+LOG_DROP by kind, so software knows that the log is incomplete, and every
+pulse that reached a pin has its fired record in the log. A queue of 256
+records would hold the cut records but costs about 6,700 cells, which takes
+the outline over 7 mm2.
 
 A log writer takes one record per cycle, from the cut queue when it is not
 empty and otherwise from the fired queue, and writes it into the two log SRAMs
