@@ -60,14 +60,16 @@ ROUTE_SETTINGS = \
 # port budgets count from the mean scan_clk arrival of that mode alone.
 # The router's extractor reads long wires lighter than sign-off's: a setup
 # path that the round left at +0.12 ns missed by 1 ps at sign-off (run R17),
-# so the setup round aims at 0.25 ns.
+# so the setup round aims at 0.25 ns. The hold rounds aim at 0.10 ns: at
+# 0.05 ns the capture round left ring_in_data at +0.060 ns, under the
+# +0.078 ns of R15 (run R18).
 FILL_CELLS := $(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))
 ECO_ROUNDS := setup:slow:$(BACKEND_SDC):setup hold:fast:$(BACKEND_SDC):hold \
               capture:fast:constraints/capture.sdc:hold
 ECO_SETTINGS = \
   TIE_PADDING_TCL=flow/tie_padding.tcl \
   ECO_SETUP_MARGIN=0.25 \
-  ECO_HOLD_MARGIN=0.05 \
+  ECO_HOLD_MARGIN=0.10 \
   ROUTE_LAYER_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" \
   ECO_ROUNDS="$(ECO_ROUNDS)"
 
