@@ -60,16 +60,16 @@ ROUTE_SETTINGS = \
 # port budgets count from the mean scan_clk arrival of that mode alone.
 # The router's extractor reads long wires lighter than sign-off's: a setup
 # path that the round left at +0.12 ns missed by 1 ps at sign-off (run R17),
-# so the setup round aims at 0.25 ns. The hold rounds aim at 0.10 ns: at
-# 0.05 ns the capture round left ring_in_data at +0.060 ns, under the
-# +0.078 ns of R15 (run R18).
+# so the setup round aims at 0.25 ns. The capture round aims at 0.10 ns:
+# at 0.05 ns it left ring_in_data at +0.060 ns, under the +0.078 ns of R15
+# (run R18). The hold round of the layout constraints keeps 0.05 ns, since
+# at 0.10 ns it downsized the scan_in[0] port buffer on its long wire and
+# broke the slew limit at the slow corner, which it does not see (run R19).
 FILL_CELLS := $(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))
-ECO_ROUNDS := setup:slow:$(BACKEND_SDC):setup hold:fast:$(BACKEND_SDC):hold \
-              capture:fast:constraints/capture.sdc:hold
+ECO_ROUNDS := setup:slow:$(BACKEND_SDC):setup:0.25 hold:fast:$(BACKEND_SDC):hold:0.05 \
+              capture:fast:constraints/capture.sdc:hold:0.10
 ECO_SETTINGS = \
   TIE_PADDING_TCL=flow/tie_padding.tcl \
-  ECO_SETUP_MARGIN=0.25 \
-  ECO_HOLD_MARGIN=0.10 \
   ROUTE_LAYER_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" \
   ECO_ROUNDS="$(ECO_ROUNDS)"
 
@@ -137,10 +137,11 @@ $(BUILD)/eco.def: $(BUILD)/eco.hash
 	@mkdir -p $(BUILD)/eco
 	@db=$(BUILD)/route.odb; \
 	for round in $(ECO_ROUNDS); do \
-	  IFS=: read -r name corner sdc kind <<< "$$round"; \
+	  IFS=: read -r name corner sdc kind margin <<< "$$round"; \
 	  echo "ECO round $$name"; \
 	  ECO_IN=$$db ECO_OUT=$(BUILD)/eco/$$name.odb ECO_WORK=$(BUILD)/eco/$$name ECO_SDC=$(abspath $$sdc) \
-	  ECO_CORNER=$$corner ECO_KIND=$$kind ECO_REPAIR_TCL=$(abspath $(ECO_REPAIR_TCL)) $(ECO_SETTINGS) \
+	  ECO_CORNER=$$corner ECO_KIND=$$kind ECO_SETUP_MARGIN=$$margin ECO_HOLD_MARGIN=$$margin \
+	  ECO_REPAIR_TCL=$(abspath $(ECO_REPAIR_TCL)) $(ECO_SETTINGS) \
 	  $(LAYOUT_ENV) RCX_DIR=$(RCX_DIR) FILL_CELLS="$(FILL_CELLS)" \
 	  DONT_USE="sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*" \
 	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
