@@ -75,17 +75,24 @@ foreach inst [$block getInsts] {
 # Utilization of the area open to the placer, as the specification defines
 # it: the core less the SRAMs with their halos, the wire channels and the
 # keep-out
+# An SRAM moved off its halo stops the measure, and then fails the check
+# without stopping the others.
 source [file join [file dirname [info script]] open_area.tcl]
-set placeable [open_area $block]
-set core_box [box_of [$block getCoreArea]]
-set halos [dict values [sram_halos $block]]
-set channel_area [expr {[union_area [concat $halos [wire_channels $block]] $core_box] - [union_area $halos $core_box]}]
-set utilization [expr {100.0 * $cell_area / $placeable}]
-set low $setting(FLOORPLAN_UTILIZATION)
-set high $setting(ROUTED_UTILIZATION_LIMIT)
-result [expr {$utilization >= $low - 1.0 && $utilization <= $high && $channel_area > 0}] \
-  [format "utilization %.1f%% of the area open to the placer (%.3f mm2, wire channels %.3f mm2), within %s%% to %s%%" \
-    $utilization [expr {$placeable / $dbu / $dbu / 1e6}] [expr {$channel_area / $dbu / $dbu / 1e6}] $low $high]
+if {[catch {
+  set placeable [open_area $block]
+  set core_box [box_of [$block getCoreArea]]
+  set halos [dict values [sram_halos $block]]
+  set channel_area [expr {[union_area [concat $halos [wire_channels $block]] $core_box] - [union_area $halos $core_box]}]
+} message]} {
+  result 0 "utilization not measured: $message"
+} else {
+  set utilization [expr {100.0 * $cell_area / $placeable}]
+  set low $setting(FLOORPLAN_UTILIZATION)
+  set high $setting(ROUTED_UTILIZATION_LIMIT)
+  result [expr {$utilization >= $low - 1.0 && $utilization <= $high && $channel_area > 0}] \
+    [format "utilization %.1f%% of the area open to the placer (%.3f mm2, wire channels %.3f mm2), within %s%% to %s%%" \
+      $utilization [expr {$placeable / $dbu / $dbu / 1e6}] [expr {$channel_area / $dbu / $dbu / 1e6}] $low $high]
+}
 
 set area [expr {double($die_w) * $die_h / $dbu / $dbu}]
 set aspect [expr {double($die_w) / $die_h}]
