@@ -199,9 +199,13 @@ Third review
        the trial route overflowed 14,941 gcell edges, most of them in the band
        over columns 0 and 1. Keeping each slice's prefetch and port-0 logic in
        the spare vertical channel beside its SRAM is the fix to try next
-     - Trial placement and global route, run R08. The band is still as
-       dense, but the routed layout of R15 has no router or deck violation
-       and meets every timing check, so the finding no longer costs anything
+     - Trial placement and global route, run R08, and the density map and
+       growth breakdown of runs R15 to R19. With 9 slices the band is at
+       72.9% after routing, half a point above the block, with no 50 um bin
+       over 90%. The finding costs about 7,800 um2 of repair buffers on the
+       prefetch wires of SRAM rows 1 and 2 (0.35 points of utilization) and
+       half of the trial route's overflowed gcell edges, which the detailed
+       router clears
    * - R3-2
      - An entry at 2^18 - 1 with coarse 15, a carry and width 255 keeps its
        pin high until 2^18 + 274, while the 32-cycle drain closed the shot at

@@ -1,10 +1,12 @@
 Integrating BALATON-EVR
 =======================
 
-BALATON-EVR is delivered as a flat hard block with eleven SRAMs inside. It
-needs the three functional clocks, their resets, the permits, the fiber words,
-the ring and the test pins described in *BALATON-EVR interface*. This page
-says what the chip around it must provide.
+BALATON-EVR is delivered as a flat hard block of 2915.02 by 2333.76 um with
+eleven SRAMs inside. It needs the three functional clocks, their resets, the
+permits, the fiber words, the ring and the test pins described in
+*BALATON-EVR interface*. This page says what the chip around it must provide
+and what the hand-off views hold. Figures come from run R20, the release
+build, unless a row says otherwise.
 
 Clocks
 ------
@@ -12,54 +14,199 @@ Clocks
 clk_rx comes with the SerDes words on the west edge. clk_evt comes from the
 jitter-cleaning PLL, which sits in the reserved south-east corner, and enters
 on the south edge beside that corner. clk_ring is the ring master's 25 MHz
-clock. The three are asynchronous, and every crossing inside the block is
-synchronized, so the chip must not time them against each other.
+clock, and scan_clk the tester's 20 MHz clock. The three functional clocks are
+asynchronous, and every crossing inside the block is synchronized, so the
+chip must not time them against each other.
 
-The PLL's lock output goes to evt_pll_locked. The block flushes and refills
-its elastic buffer when lock drops and returns, so the event-to-window
-latency is kept across a relock.
+The port budgets count from the mean clock arrival at the registers that the
+ports talk to, so the chip balances its own registers against that arrival.
+The table gives it with the largest insertion delay of each domain. Early and
+late are the arrival without and with the block's 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock port
+     - Corner
+     - Mean arrival, early / late
+     - Largest insertion delay
+     - Skew
+   * - clk_evt
+     - slow
+     - 3.859 / 4.265 ns
+     - 4.406 ns
+     - 0.485 ns
+   * - clk_evt
+     - typical
+     - 2.204 / 2.436 ns
+     - 2.520 ns
+     - 0.286 ns
+   * - clk_evt
+     - fast
+     - 1.498 / 1.656 ns
+     - 1.715 ns
+     - 0.202 ns
+   * - clk_rx
+     - slow
+     - 1.277 / 1.412 ns
+     - 1.426 ns
+     - 0.014 ns
+   * - clk_rx
+     - typical
+     - 0.691 / 0.763 ns
+     - 0.773 ns
+     - 0.010 ns
+   * - clk_rx
+     - fast
+     - 0.460 / 0.508 ns
+     - 0.516 ns
+     - 0.008 ns
+   * - clk_ring
+     - slow, typical, fast
+     - 1.092 / 1.207, 0.589 / 0.651, 0.395 / 0.436 ns
+     -
+     -
+   * - scan_clk (shift)
+     - slow, typical, fast
+     - 4.837 / 5.346, 2.766 / 3.058, 1.875 / 2.072 ns
+     - 5.494, 3.145, 2.135 ns
+     -
+
+The mean arrivals are those of the SDC files in the views, which list the
+register that each is taken at. The PLL's lock output goes to evt_pll_locked.
+The block flushes and refills its elastic buffer when lock drops and returns,
+so the event-to-window latency is kept across a relock.
 
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and released
-inside the block. The minimum lengths are 4 clk_rx cycles for rx_rst_n, 16
-clk_evt cycles for evt_rst_n and 4 clk_ring cycles for ring_rst_n, with the
-clocks running. A domain may be reset alone. The effect on the others is given
-in *BALATON-EVR specification*, section Resets.
+Each domain has its own active-low reset, asserted asynchronously and
+released inside the block through a two-flop synchronizer. A domain may be
+reset alone, with the clocks running, for at least the length below.
 
-Pins and budgets
-----------------
+.. list-table::
+   :header-rows: 1
 
-The trigger pins face the delay-line bank on the north edge in channel order,
-channel 0 at the west end, with each channel's pulse and six code bits
-together. Their budget is 4.5 ns of output delay at 20 fF, counted from the
-mean clock arrival at the output registers. The SerDes words have 4.0 ns of
-input delay, the ring 16 ns in and 18 ns out, and the scan pins 20 ns.
+   * - Reset
+     - Minimum length
+     - Clears
+     - Seen by the other domains
+   * - rx_rst_n
+     - 4 clk_rx cycles
+     - Decoder, link state, the elastic buffer's write side
+     - The read side stops and restarts after link-up at the same depth, so
+       the latency is kept
+   * - evt_rst_n
+     - 16 clk_evt cycles
+     - Timebase, slices, channels, orderer, register file, the buffer's read
+       side
+     - The ring node answers every access with an error until clk_evt is out
+       of reset, about 140 ns after the pin rises. Trigger pins go low
+   * - ring_rst_n
+     - 4 clk_ring cycles
+     - The ring node's own state
+     - An access already taken by clk_evt completes. No frame is taken until
+       the handshake is idle
 
-The south-east corner, one sixth of each side, is kept free of cells, routing
-and power grid for the PLL. The block's supply straps stop at its edge.
+The SRAM contents survive every reset. *BALATON-EVR specification*, section
+Resets, gives the derivation and the rule for a write refused at reset.
 
-The GDS carries no metal fill. The chip's fill step must cover the block,
-whose signal wires use met1 to met4, and keep out of the PLL corner. Its
-timing was signed off without fill, so the fill's coupling comes on top.
+Pins
+----
 
-Power
------
+The abstract LEF in the views is the reference for every pin's position and
+layer. By edge:
 
-The grid uses met4 and met5, and the SRAMs are joined on met5. The static IR
-drop limit is 3% per rail at the typical corner, with each SRAM taken at
-6 mW.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - West
+     - rx_data[15:0], rx_k[1:0], clk_rx
+     - met3
+   * - North
+     - trig_pulse[71:0], trig_code[431:0], in channel order from the west,
+       each channel's pulse and six code bits together
+     - met2
+   * - South
+     - ring_in_data, ring_in_valid, ring_out_data, ring_out_valid, clk_ring,
+       ilk_permit[7:0], scan_in[15:0], scan_out[15:0], scan_en, scan_clk,
+       test_mode, test_domain[1:0], the three resets, evt_pll_locked, and
+       clk_evt beside the keep-out
+     - met2
+
+The trigger pins have 4.5 ns of output delay at 20 fF, the SerDes words 4.0
+ns of input delay, the ring 16 ns in and 18 ns out and the scan pins 20 ns,
+each counted from the mean arrival above. Inputs are budgeted for a
+sky130_fd_sc_hd__buf_2 driver. ilk_permit, evt_pll_locked, the resets,
+test_mode and test_domain are asynchronous or static.
+
+Supplies and grid
+-----------------
+
+The block has one supply pair, VDD and VSS, for its cells and SRAMs. It has
+met1 rails, vertical met4 straps (1.6 um at a 27.14 um pitch) and horizontal
+met5 straps (1.6 um at 27.2 um), and the SRAMs join the grid on met5. The met5
+straps are the block's VDD and VSS pins: the chip joins its grid to them on
+met5, at the block's east and west edges where they end or by a ring around
+the block. No strap enters the PLL corner. The static drop inside the block
+at the typical corner is in the targets table of the README (an estimate,
+each SRAM taken at 6 mW), and the chip's own drop adds to it within the 3%
+per rail of the specification.
+
+The south-east corner, 486.22 by 388.96 um, is kept free of cells, routing
+and grid for the PLL. The abstract leaves it open on every layer.
+
+Metal fill
+----------
+
+The GDS carries no metal fill, because the GDS merge leaves the database's
+fill shapes out. The chip's fill step must cover the block, whose signal
+wires use met1 to met4, and keep out of the PLL corner. The block was signed
+off without fill, so the fill's coupling comes on top of its timing.
 
 Test
 ----
 
-Scan has 16 chains. Chain 0 is in clk_rx, chain 1 in clk_ring and chains 2 to
-15 in clk_evt. test_mode and test_domain must be static during a pattern. In
-capture, test_domain selects the single domain that receives clock pulses, so
+Scan has 16 chains, one domain each, and the chain description in the views
+gives their order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Domain
+     - Length
+   * - 0
+     - scan_in[0], scan_out[0]
+     - clk_rx
+     - 424
+   * - 1
+     - scan_in[1], scan_out[1]
+     - clk_ring
+     - 137
+   * - 2 to 15
+     - scan_in[15:2], scan_out[15:2]
+     - clk_evt
+     - 1,801 each
+
+In shift mode (test_mode and scan_en high) every chain shifts on scan_clk.
+scan_en has 20 ns of input budget against scan_clk, and the layout
+constraints time it to every flop and clock-gate test pin within 30 ns, so it
+has settled everywhere before the launch pulse. test_mode and test_domain
+must be static during a pattern.
+
+In capture, test_domain selects the one domain that receives clock pulses
+(1 for clk_rx, 2 for clk_evt, 0 for the ring node on one scan_clk pulse), so
 no pattern launches and captures across domains. After scan_en falls, the
-selected fast domain's controller waits 8 of its own cycles and then passes
-exactly two pulses.
+selected fast controller synchronizes the fall, waits 8 of its own cycles
+and passes exactly two pulses 9.09 ns apart. The at-speed results in the
+views give an example for each fast domain: on the final netlist at the slow
+corner, the clk_rx launch pulse came 103.1 ns after scan_en fell and the
+clk_evt one 106.1 ns after (run R20).
 
 The register file's slice readback is timed over two cycles (see
 *BALATON-EVR specification*, section Register file readback timing), so an
@@ -67,6 +214,39 @@ at-speed transition pattern must not expect u_regfile.slice_read to capture
 a value launched from u_regfile.slice_select one cycle earlier. Pattern
 generation should mask the 32 slice_read registers as capture points in
 clk_evt at-speed patterns.
+
+Spare cells
+-----------
+
+The layout holds 2,319 spare cells (14,335 um2, 1% of the standard-cell
+area) for metal-only changes, in 209 groups spread over the channel band,
+the orderer strip, the south band and the decoder. A group is a tie cell and
+two inv_2, two buf_2, two nand2_2, two nor2_2, a mux2_2 and an a21oi_2. Each
+region also has four dfrtp_1 reset flops and one sdlclkp_1 clock gate on the
+root of its domain's clock tree. Inputs are tied to the group's tie cell and
+outputs are open. Their names start with ``spare_<region>_<group>_`` and
+*BALATON-EVR specification*, section Spare cells, lists them. They are in
+the netlist, the GDS and the LVS of the release.
+
+What rests on the SRAM's typical view
+-------------------------------------
+
+The SRAM (sky130_sram_2kbyte_1rw1r_32x512_8) has a Liberty view at the
+typical corner only. Every timing figure on a path into or out of an SRAM,
+at every corner, uses that view derated by 10%, and the power and IR-drop
+figures use its typical power. These figures are estimates, and so are the
+block's Liberty arcs that pass an SRAM.
+
+Known limits
+------------
+
+* The worst permit cut, every channel of every slice firing every cycle at
+  coarse 15 and width 1 when one permit falls, gives 171 cut records within
+  about 20 cycles, more than the cut queue of 128 holds. The run
+  ``test=cut_burst`` logs 145 of them and drops 26, with 53 fired records of
+  the cut pulses. Every drop is counted in LOG_DROP, so software must read
+  LOG_DROP with the log (review item R3-3).
+* The slice readback is timed over two cycles, as above.
 
 Views
 -----
@@ -140,7 +320,8 @@ The worst setup and hold slack of each clocked input, and the worst slack of
 each output, must agree within 30 ps. The models' tables are interpolated
 between the slews and loads at which they were characterized, and the SDC
 drives the inputs with sky130_fd_sc_hd__buf_2 and loads the outputs with
-20 fF. On R15 the largest difference was 11 ps (trig_code at the slow corner).
+20 fF. On R20 the largest difference was 11 ps (trig_pulse[32] at the slow
+corner).
 
 Constraints
 ~~~~~~~~~~~
@@ -153,18 +334,16 @@ budgets moved by its corner's arrival. An input delay is its budget plus the
 arrival, and an output delay its budget less it. As in sign-off, a -max delay
 takes the late arrival and a -min delay the early one, at the register
 nearest the mean. The header of each file lists these arrivals. For example,
-on R15 the late clk_rx arrival at the slow corner was 1.421 ns, so the
-rx_data input delay of 4.0 ns became 5.421 ns.
+on R20 the late clk_rx arrival at the slow corner was 1.412 ns, so the
+rx_data input delay of 4.0 ns became 5.412 ns.
 
 The check reads each SDC with the view netlist and SPEF in a plain timing
 session. It must read without a warning, and its worst setup and hold slack
 must lie within 150 ps of the figures of a sign-off report for the same mode
-and corner. Sign-off extracts the parasitics again with its own extractor,
-whose delays differ from the flow's by a few per cent on long nets and clock
-branches. On R15 that moved the worst hold slack of the shift mode at the
-typical corner by 58 ps, on the path from scan_in into the clk_rx domain,
-whose scan_clk branch runs through three delay cells. On the first layout
-after R15 it moved the worst recovery slack at the slow corner by 96 ps, on
-the reset net from the clk_evt reset synchronizer into the register file. A
-fault in the SDC moves the slack by a clock arrival or more (1.3 ns for
-rx_data at the slow corner).
+and corner. The SPEF of the views comes from the extractor that sign-off runs,
+and on R20 the two agreed within 32 ps (setup at the slow corner) and within 7
+ps on hold. The rest is the timer: sign-off times in OpenSTA, the check in the
+flow's own timer. The tolerance dates from runs before R18, when the flow's
+SPEF came from the router's extractor and differed from sign-off's by up to 96
+ps on the clk_evt reset net (run R16). A fault in the SDC moves the slack by a
+clock arrival or more (1.3 ns for rx_data at the slow corner).

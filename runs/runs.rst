@@ -157,6 +157,52 @@ markers.
      - 6.80 mm2
      - Reset trunk, routed-repair ECO; SIGNOFF PASS on the second whole run
 
-runs/signoff.csv holds the main figures of the sign-off run on R15, as
-``signoff run --record`` wrote them. Sign-off's record check compares every
-later whole run with it.
+   * - R16
+     - GDS, own extraction
+     - -0.288 ns (ss, layout constraints, recovery)
+     - -1.38 ns
+     - +0.061 ns (capture, ff)
+     - 0 after detailed route
+     - 0 router, deck not run
+     - 6.80 mm2
+     - Spare cells; the reset spine from the south edge misses recovery
+   * - R17
+     - GDS, partial sign-off
+     - -0.001 ns (ss, every mode, sign-off)
+     - -0.001 ns
+     - met
+     - 0 after detailed route
+     - 0 router, deck not run
+     - 6.80 mm2
+     - Reset root at the centre hub; the router's extractor 0.1 ns light
+   * - R18
+     - GDS, partial sign-off
+     - +0.192 ns (ss, every mode, sign-off)
+     - 0
+     - +0.060 ns (capture, ff)
+     - 0 after detailed route
+     - 0 router, deck not run
+     - 6.80 mm2
+     - OpenROAD extraction of the final layout, setup round at 0.25 ns
+   * - R19
+     - GDS, full sign-off
+     - +0.192 ns (ss, every mode)
+     - 0
+     - +0.099 ns (func and capture, ff)
+     - 0 after detailed route
+     - 0 router, 0 deck; slew failed
+     - 6.80 mm2
+     - Clean checkout; hold rounds at 0.10 ns broke the scan_in[0] slew
+   * - R20
+     - GDS, full sign-off, release
+     - +0.192 ns (ss, every mode)
+     - 0
+     - +0.099 ns (func and capture, ff)
+     - 0 after detailed route
+     - 0 router, 0 deck
+     - 6.80 mm2
+     - Clean checkout, ECO margins per round; release 1.0
+
+runs/signoff.csv holds the main figures of the sign-off run on R20, as
+``signoff run --record`` wrote them, in place of R15's. Sign-off's record
+check compares every later whole run with it.
