@@ -113,4 +113,31 @@ Before and after
 Not run
 -------
 
-Nothing of ``make signoff`` was skipped. The release run is recorded below.
+Nothing of ``make signoff`` was skipped.
+
+Release run
+-----------
+
+The release commit 422aeee adds the figures that R20 recorded, the records
+and documents, and a mended floorplan check for CI. It keeps the design,
+constraints and flow of 8f35d90, so ``signoff run --release`` ran on R20's
+build in the same clean clone, 8 jobs, and gave::
+
+    PASS  mutants      2 of 2 items passed, 1062 s
+    PASS  lvs          10 of 10 items passed, 1548 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS balaton_evr: 31 passed; not applicable: frozen, rebuilt, levels
+
+The release bars leave out the test-mode bench run, so mutants read 28 of 30
+and 19 of 20 there (survivors: the ring clock mux's test_mode input and the
+clk_rx controller's scan_en synchronizer, each caught by that run), and
+coverage 99.7% of lines and 99.4% of branches (the clk_rx controller's
+capture window). Every other figure but the simulation time equals R20's,
+and the record check found all 29 within 2% of runs/signoff.csv.
+
+CI, run as on a landing from a clean clone of 422aeee with an empty HOME,
+passed in 36 minutes while the release run shared the machine. An earlier
+CI run on 8f35d90 had failed at the planted-fault case of the floorplan
+check: the utilization item, which now measures the open area by query,
+stopped on the SRAM that the case turns over, so the other items never ran.
+The item now fails alone and the others run.

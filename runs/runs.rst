@@ -201,7 +201,7 @@ markers.
      - 0 after detailed route
      - 0 router, 0 deck
      - 6.80 mm2
-     - Clean checkout, ECO margins per round; release 1.0
+     - Clean checkout, ECO margins per round; release 1.0 (422aeee)
 
 runs/signoff.csv holds the main figures of the sign-off run on R20, as
 ``signoff run --record`` wrote them, in place of R15's. Sign-off's record
