@@ -82,7 +82,7 @@ FINAL_SETTINGS = \
   PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/fill_keepout.tcl \
   RCX_RULES=
 
-.PHONY: cts route eco final gds picture density views own-checks check-cases signoff
+.PHONY: cts route eco final gds picture density growth views own-checks check-cases signoff
 
 # Stage inputs
 # The settings of a stage are written to a file that changes only with them,
@@ -95,7 +95,7 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 
 $(BUILD)/cts.hash:   HASHED = $(BUILD)/place.hash $(BUILD)/cts.settings flow/cts.tcl flow/post_cts.tcl flow/tie_padding.tcl $(SDC_FILES)
 $(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl flow/tie_padding.tcl
-$(BUILD)/eco.hash:   HASHED = $(BUILD)/route.hash $(BUILD)/eco.settings flow/eco.tcl flow/tie_padding.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
+$(BUILD)/eco.hash:   HASHED = $(BUILD)/route.hash $(BUILD)/eco.settings flow/eco.tcl flow/tie_padding.tcl flow/tie_check.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
 $(BUILD)/final.hash: HASHED = $(BUILD)/eco.hash $(BUILD)/final.settings flow/fill_keepout.tcl flow/final.tcl scripts/extract_spef.tcl scripts/gds_pins.py
 
 $(BUILD)/cts.hash:   $(BUILD)/place.def $(BUILD)/cts.settings
@@ -215,6 +215,25 @@ density: $(FINAL)/balaton_evr.def
 	  || { tail -5 $(DENSITY)/density_map.log; exit 1; }
 	sed -n '/^Density:/,$$p' $(DENSITY)/density_map.log
 	$(PYTHON) scripts/density_picture.py $(DENSITY)/density.csv $(DENSITY)/outlines.csv $(DENSITY)/density.png
+
+# Growth by the class of path or net it sits on, with the wire of each class,
+# the spread of the units and the worst setup paths of each mode. Each mode
+# is timed in a session of its own.
+GROWTH     := $(CHECKS)/growth
+GROWTH_ENV  = LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(FINAL)/balaton_evr.def \
+              SYNTH_NETLIST=$(BUILD)/synth/balaton_evr.v LIB_SLOW=$(STD_LIB_SLOW) SRAM_LIB=$(SRAM_COPY) \
+              SPEF=$(FINAL)/balaton_evr.slow.spef GROWTH_DIR=$(GROWTH)
+
+growth: $(FINAL)/balaton_evr.def
+	@mkdir -p $(GROWTH)
+	$(GROWTH_ENV) openroad -threads $(THREADS) -no_splash -exit scripts/growth_by_class.tcl \
+	  > $(GROWTH)/classes.log 2>&1 || { tail -5 $(GROWTH)/classes.log; exit 1; }
+	sed -n '/^Class/,/^Growth by class:/p' $(GROWTH)/classes.log
+	@for mode in $(MODES); do \
+	  MODE=$$mode $(GROWTH_ENV) openroad -threads $(THREADS) -no_splash -exit scripts/growth_by_class.tcl \
+	    > $(GROWTH)/paths.$$mode.log 2>&1 || { tail -5 $(GROWTH)/paths.$$mode.log; exit 1; }; \
+	  sed -n '/^Mode/,$$p' $(GROWTH)/paths.$$mode.log; \
+	done
 
 # Hand-off views
 # Every Liberty is written in a session of its own, one for each mode and
@@ -397,6 +416,8 @@ own-checks: $(FINAL)/balaton_evr.def
 	done; \
 	$(CHECK_ENV) $(call PNR_RUN,scripts/hold_buffers.tcl) > $(CHECKS)/hold_buffers.log 2>&1 || status=1; \
 	$(call CHECK_RESULT,$(CHECKS)/hold_buffers.log) || status=1; \
+	FINAL_DB=$(BUILD)/final.odb $(call PNR_RUN,scripts/tie_neighbours.tcl) > $(CHECKS)/tie_neighbours.log 2>&1 || status=1; \
+	$(call CHECK_RESULT,$(CHECKS)/tie_neighbours.log) || status=1; \
 	for stage in floorplan routed; do \
 	  log=$(CHECKS)/utilization.$$stage.log; \
 	  STAGE=$$stage FLOORPLAN_DB=$(BUILD)/floorplan.odb SYNTH_NETLIST=$(BUILD)/synth/balaton_evr.v $(CHECK_ENV) \
@@ -435,6 +456,9 @@ check-cases: $(FINAL)/balaton_evr.def $(VIEW_CASE_FILES)
 	FINAL_DB=$(BUILD)/final.odb FAULTY_DB=$(FAULTS)/hold.odb $(call PNR_RUN,tests/cases/hold_buffer_fault.tcl) > $(FAULTS)/hold_fault.log 2>&1; \
 	$(CHECK_ENV) FINAL_DB=$(FAULTS)/hold.odb $(call PNR_RUN,scripts/hold_buffers.tcl) > $(FAULTS)/hold_buffers.log 2>&1; \
 	$(call EXPECT_MISS,hold_buffers); \
+	FINAL_DB=$(BUILD)/final.odb FAULTY_DB=$(FAULTS)/tie.odb $(call PNR_RUN,tests/cases/tie_neighbour_fault.tcl) > $(FAULTS)/tie_fault.log 2>&1; \
+	FINAL_DB=$(FAULTS)/tie.odb $(call PNR_RUN,scripts/tie_neighbours.tcl) > $(FAULTS)/tie_neighbours.log 2>&1; \
+	$(call EXPECT_MISS,tie_neighbours); \
 	FINAL_DB=$(BUILD)/final.odb FAULTY_DB=$(FAULTS)/cells.odb $(call PNR_RUN,tests/cases/cell_area_fault.tcl) > $(FAULTS)/cell_fault.log 2>&1; \
 	STAGE=routed $(CHECK_ENV) FINAL_DB=$(FAULTS)/cells.odb $(call PNR_RUN,scripts/utilization.tcl) > $(FAULTS)/utilization.log 2>&1; \
 	$(call EXPECT_MISS,utilization); \

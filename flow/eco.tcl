@@ -10,6 +10,7 @@ read_liberty $::env(SRAM_LIB)
 read_db $::env(ECO_IN)
 set_dont_use $::env(DONT_USE)
 source $::env(TIE_PADDING_TCL)
+source [file join [file dirname [info script]] tie_check.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
@@ -48,7 +49,9 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement
+tie_neighbour_check
+set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 0 -right 0
+check_placement -verbose
 if {![design_is_routed]} {
   error "ECO: nets left unrouted"
 }

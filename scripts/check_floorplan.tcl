@@ -258,6 +258,79 @@ foreach inst $srams {
 result [expr {[llength $misplaced] == 0 && [llength $srams] > 0}] \
   "[llength $srams] SRAMs oriented to their logic with channels of $setting(EDGE_CHANNEL_MIN) um[expr {[llength $misplaced] ? ": [lrange $misplaced 0 3]" : ""}]"
 
+# Slice regions
+# Each slice SRAM has a region above it for the prefetch side and one under
+# it for the port 0 capture, at the depths of the settings. Every register
+# of those parts is a member, and every member lies inside its region. Every
+# other register of the slice, from the channel configuration to the output
+# registers, lies in the channel band. The gates between the two parts may
+# stand anywhere on the way.
+set halo [expr {round($setting(SRAM_HALO) * $dbu)}]
+set depth(prefetch) [expr {round($setting(SLICE_PREFETCH_DEPTH) * $dbu)}]
+set depth(port0) [expr {round($setting(SLICE_PORT0_DEPTH) * $dbu)}]
+set region_faults {}
+set band_y0 0
+set members_checked 0
+foreach inst $srams {
+  if {[regexp {^gen_slice\[(\d+)\]} [plain_name $inst] -> slice]} {
+    set box [$inst getBBox]
+    set expected($slice,prefetch) [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $halo + $depth(prefetch)}]]
+    set expected($slice,port0) [list [$box xMin] [expr {[$box yMin] - $halo - $depth(port0)}] [$box xMax] [expr {[$box yMin] - $halo}]]
+    set band_y0 [expr {max($band_y0, [$box yMax] + $halo)}]
+  }
+}
+foreach key [lsort [array names expected]] {
+  lassign [split $key ,] slice side
+  set group [$block findGroup "slice_${slice}_$side"]
+  if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+    lappend region_faults "no region slice_${slice}_$side"
+    continue
+  }
+  set boxes [[$group getRegion] getBoundaries]
+  set box [lindex $boxes 0]
+  if {[llength $boxes] != 1 || [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $expected($key)} {
+    lappend region_faults "slice_${slice}_$side is not where the floorplan puts it"
+    continue
+  }
+  set in_group($slice,$side) 1
+  foreach member [$group getInsts] {
+    set member_box [$member getBBox]
+    incr members_checked
+    if {[$member_box xMin] < [$box xMin] || [$member_box yMin] < [$box yMin] || [$member_box xMax] > [$box xMax] || [$member_box yMax] > [$box yMax]} {
+      lappend region_faults "[plain_name $member] outside slice_${slice}_$side"
+    }
+  }
+}
+set prefetch_registers {window_count reading read_index fetch_valid_1 fetch_valid_2 have_last last_offset order_error queue_entry queue_valid
+  fire fire_mask fire_vernier rec_valid rec_vernier}
+set band_cells 0
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {![regexp {^gen_slice\[(\d+)\]\.u_slice\.([a-z_0-9]+)(\.([a-z_0-9]+))?} $name -> slice register -> field]
+      || [[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  set side ""
+  if {$register eq "u_sram" && [string match p0_* $field]} {
+    set side port0
+  } elseif {$register eq "u_sram" || $register in $prefetch_registers} {
+    set side prefetch
+  }
+  set group [$inst getGroup]
+  if {$side ne "" && [[$inst getMaster] isSequential]} {
+    if {$group eq "NULL" || [$group getName] ne "slice_${slice}_$side"} {
+      lappend region_faults "$name is not in slice_${slice}_$side"
+    }
+  } elseif {$side eq "" && [[$inst getMaster] isSequential]} {
+    incr band_cells
+    if {[[$inst getBBox] yMin] < $band_y0} {
+      lappend region_faults [format "%s at y %.1f um, under the channel band" $name [um [[$inst getBBox] yMin]]]
+    }
+  }
+}
+result [expr {[llength $region_faults] == 0 && $members_checked > 0 && $band_cells > 0}] \
+  "slice regions: $members_checked cells in [array size in_group] regions beside the slice SRAMs, $band_cells registers in the channel band[expr {[llength $region_faults] ? ": [lrange $region_faults 0 3] ([llength $region_faults] faults)" : ""}]"
+
 # Scan chains
 # Clock domain of a clock net, by walking back to its controller. Nets on
 # the way are remembered, since every flop of a domain shares them.
