@@ -41,32 +41,24 @@ export POST_TAPCELL_TCL      = $(FLOW_DIR)/clock_controllers.tcl
 export FLOORPLAN_UTILIZATION = 55
 export FLOORPLAN_ASPECT      = 1.25
 export FLOORPLAN_MAX_AREA    = 6803000
-# Outline fixed at RTL freeze
-export DIE_SIZE              = 2915.02 2333.76
 export KEEPOUT_PART          = 6
 export SRAM_HALO             = 10
 export EDGE_CHANNEL_MIN      = 20
 
 # Slice SRAMs in three columns of three, log SRAMs in the south band. The
-# vertical channels of the slice array and those around the log SRAMs hold
-# wires and repair buffers only, and their widths follow from the wires that
-# cross them (run record R04). A row channel holds the port 0 region of the
-# SRAM above it and the prefetch region of the SRAM below, each beside its
-# halo. The orderer strip and the channel band take the rest.
+# channels inside the slice array and around the log SRAMs hold wires and
+# repair buffers only, and their widths follow from the wires that cross them
+# (run record R04). The orderer strip and the channel band take the rest.
 export SLICE_COLUMNS     = 3
 export WEST_CHANNEL      = 60
 export COLUMN_CHANNEL    = 200
-export ROW_CHANNEL       = 68
+export ROW_CHANNEL       = 60
 export LOG_ROW_CHANNEL   = 80
 export LOG_EDGE_CHANNEL  = 40
 export LOG_CHANNEL       = 40
 export SOUTH_LOGIC_WIDTH = 400
 export ORDERER_STRIP     = 350
 export NORTH_BAND        = 300
-
-# Slice regions above and under each slice SRAM
-export SLICE_PREFETCH_DEPTH = 34
-export SLICE_PORT0_DEPTH    = 14
 
 # Utilization may grow to this after placement and routing. The specification
 # derives it from the densest layout that has routed clean.
@@ -81,25 +73,14 @@ export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
-# At a target density of 0.62 the placer spread each unit's logic over the
-# whole area open to it. At 0.70 the trial route overflowed a quarter as
-# many gcell edges and lost 0.7 ns less, while 0.76 overflowed again (run R21).
-export PLACE_DENSITY         = 0.70
+export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
-export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/slice_regions.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/resize_prepare.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/tie_padding.tcl
 export TIE_PADDING_TCL       = $(FLOW_DIR)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pdn_check.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/constraints_again.tcl
-
-# Trees of scan_en and the domain resets, a tile in um and a cell for each
-# level from the pins up. Finer leaves (80 um for scan_en, 50 um for the
-# resets) took as much repair below them and cost the resets 0.9 ns of
-# recovery (run R21).
-export SCAN_EN_TREE = 200 sky130_fd_sc_hd__buf_8 700 sky130_fd_sc_hd__buf_16
-export RESET_TREE   = 100 sky130_fd_sc_hd__buf_8 300 sky130_fd_sc_hd__buf_12 900 sky130_fd_sc_hd__buf_16
 export SCAN_CHAINS           = 16
 export SCAN_EVT_CHAINS       = 14
 

@@ -44,6 +44,8 @@ proc pin_edge_up {y} {
 }
 
 # Flow settings
+set utilization    [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
+set aspect         $::env(FLOORPLAN_ASPECT)
 set max_area       $::env(FLOORPLAN_MAX_AREA)
 set keepout_part   $::env(KEEPOUT_PART)
 set halo           $::env(SRAM_HALO)
@@ -103,9 +105,10 @@ set sram_h [expr {[$sram_master getHeight] / double($dbu)}]
 
 # Arrangement for a die height: SRAM positions, the routing channels inside
 # the slice array and what they leave open to placement
-proc arrangement {die_w die_h} {
+proc arrangement {die_h} {
   global aspect margin_x margin_y site_w row_h keepout_part halo columns rows \
     west_channel column_channel row_channel log_row_channel log_edge log_channel south_logic sram_w sram_h
+  set die_w [expr {$aspect * $die_h}]
   set sites [expr {int(ceil(($die_w - 2 * $margin_x) / $site_w))}]
   set row_count [expr {int(ceil(($die_h - 2 * $margin_y) / $row_h))}]
   set die_w [expr {$sites * $site_w + 2 * $margin_x}]
@@ -137,30 +140,49 @@ proc arrangement {die_w die_h} {
   }
   set slice_right [expr {[lindex $column_x end] + $sram_w}]
 
+  # Routing channels: the slice array from the west edge to the halo of
+  # column 2 and from the log SRAM halo to the halo of row 0, less the slice
+  # SRAMs and their halos, and the channels under and between the log SRAMs
+  set sram_box [expr {($sram_w + 2 * $halo) * ($sram_h + 2 * $halo)}]
+  set array_w [expr {$slice_right + $halo - $core_x0}]
+  set array_h [expr {$array_top - $log_top}]
+  set under_log [expr {($log_right - $lo_x + 2 * $halo) * ($log_bottom - $halo - $core_y0)}]
+  set between_log [expr {($log_channel - 2 * $halo) * ($sram_h + 2 * $halo)}]
+  set channel_area [expr {$array_w * $array_h - $columns * $rows * $sram_box + $under_log + $between_log}]
+
+  set core [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+  set keepout [expr {($core_x1 - $keepout_x) * ($keepout_y - $core_y0)}]
+  set placeable [expr {$core - ($columns * $rows + 2) * $sram_box - $channel_area - $keepout}]
+
   return [dict create die_w $die_w die_h $die_h core_x0 $core_x0 core_y0 $core_y0 core_x1 $core_x1 core_y1 $core_y1 \
     keepout_x $keepout_x keepout_y $keepout_y log_bottom $log_bottom log_top $log_top lo_x $lo_x hi_x $hi_x \
-    log_right $log_right row_bottoms $row_bottoms array_top $array_top column_x $column_x slice_right $slice_right]
+    log_right $log_right row_bottoms $row_bottoms array_top $array_top column_x $column_x slice_right $slice_right \
+    channel_area $channel_area placeable $placeable]
 }
 
 # Outline
-# The outline was fixed at RTL freeze, where the cells filled what the first
-# arrangement left open to the placer to the target utilization. The
-# arrangement inside it must leave the orderer strip and the channel band
-# their minimum.
-lassign $::env(DIE_SIZE) die_w die_h
-set plan [arrangement $die_w $die_h]
-if {[dict get $plan core_x1] - [dict get $plan slice_right] < $orderer_min} {
-  error [format "the orderer strip is %.1f um wide, under its %.1f um" \
-    [expr {[dict get $plan core_x1] - [dict get $plan slice_right]}] $orderer_min]
-}
-if {[dict get $plan core_y1] - [dict get $plan array_top] < $north_min} {
-  error [format "the channel band is %.1f um high, under its %.1f um" \
-    [expr {[dict get $plan core_y1] - [dict get $plan array_top]}] $north_min]
+# The routing channels take their widths from the wire counts and hold no
+# logic. The die grows at the fixed aspect until the cells fill what is left
+# of the core, less the SRAMs with their halos, the routing channels and the
+# keep-out, to the target utilization, and until the orderer strip and the
+# channel band reach their minimum.
+set die_h 1500.0
+while {1} {
+  set plan [arrangement $die_h]
+  set ok [expr {$utilization * [dict get $plan placeable] >= $cell_area
+                && [dict get $plan core_x1] - [dict get $plan slice_right] >= $orderer_min
+                && [dict get $plan core_y1] - [dict get $plan array_top] >= $north_min}]
+  if {$ok} {
+    break
+  }
+  set die_h [expr {$die_h + 1.0}]
 }
 dict with plan {}
 
 puts [format "Floorplan: standard cells %.0f um2 with scan, %d SRAMs" $cell_area [llength $srams]]
 puts [format "Floorplan: die %.2f x %.2f um (%.3f mm2)" $die_w $die_h [expr {$die_w * $die_h / 1e6}]]
+puts [format "Floorplan: routing channels %.3f mm2, open to placement %.3f mm2, utilization %.1f%%" \
+  [expr {$channel_area / 1e6}] [expr {$placeable / 1e6}] [expr {100.0 * $cell_area / $placeable}]]
 if {$die_w * $die_h > $max_area} {
   error [format "die of %.3f mm2 is over the %.3f mm2 limit" [expr {$die_w * $die_h / 1e6}] [expr {$max_area / 1e6}]]
 }

@@ -486,7 +486,7 @@ if {[llength $loads] == 1 && [[$first getInst] isDoNotTouch]} {
 }
 set ::keep_tree 0
 set ::tree_buffers {}
-buffer_tree $root $::env(SCAN_EN_TREE) scan_en
+buffer_tree $root {200 sky130_fd_sc_hd__buf_8 700 sky130_fd_sc_hd__buf_16} scan_en
 
 # Reset trees
 # A domain reset reaches every register of its domain and is timed for
@@ -517,7 +517,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set reset_levels $::env(RESET_TREE)
+set reset_levels {100 sky130_fd_sc_hd__buf_8 300 sky130_fd_sc_hd__buf_12 900 sky130_fd_sc_hd__buf_16}
 set ::keep_tree 1
 set ::trunk_spacing 400
 set ::macro_boxes [macro_boxes]

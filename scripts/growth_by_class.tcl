@@ -360,6 +360,7 @@ set classes {
   channel_internal "inside the trigger channels of one slice"
   regfile_internal "inside the register file"
   writes           "register-file writes to the slices and channels"
+  unloaded         "tie cells and their diodes left with no load"
   rest             "rest"
 }
 
@@ -391,7 +392,8 @@ proc path_class {kind drivers loads} {
   }
   set loads [lsearch -all -inline -not -exact $loads scan_chain]
   if {[llength $drivers] == 0 && [llength $loads] == 0} {
-    return ""
+    # A tie cell whose pins another took over may keep only its diode
+    return [expr {$kind in {ties antenna} ? "unloaded" : ""}]
   }
   if {[any_match {^sram\d+ dout1$} $drivers]} {
     return sram_read

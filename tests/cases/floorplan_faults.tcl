@@ -1,9 +1,8 @@
-# A placed layout with five planted faults, for the floorplan check
+# A placed layout with four planted faults, for the floorplan check
 #
 # Reads LEFS and DEF, writes FAULTY_DEF. The check must report each fault:
 # a cell in the PLL keep-out, two trigger channels swapped at the north edge,
-# a slice SRAM turned upside down, a scan chain cut in two and a slice's
-# queue register moved out of its region.
+# a slice SRAM turned upside down and a scan chain cut in two.
 
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -32,11 +31,6 @@ odb::dbBox_destroy $box0
 odb::dbBox_destroy $box1
 odb::dbBox_create $pulse0 $layer {*}$rect1
 odb::dbBox_create $pulse1 $layer {*}$rect0
-
-# A queue register of slice 4 into the vertical channel west of its SRAM
-set register [$block findInst {gen_slice\[4\].u_slice.queue_entry\[0\]\[0\]$_DFFE_PN0P_}]
-set box [[$block findInst {gen_slice\[4\].u_slice.u_sram.u_macro}] getBBox]
-$register setLocation [expr {[$box xMin] - 60000}] [$box yMin]
 
 # Slice 0's SRAM upside down, so that port 1 faces south
 set sram [$block findInst {gen_slice\[0\].u_slice.u_sram.u_macro}]
