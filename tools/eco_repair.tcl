@@ -4,10 +4,9 @@
 # changed, extracts again and keeps a round only if it gains. Our own
 # sequence of repair_timing and incremental routing lost slack instead,
 # because the new nets took long detours round the old wires. Area is cheap
-# at half utilization, so the repair may spend 20% of area on 1% of period,
-# and slack beyond the round's aim goes back into area and power.
+# at half utilization, so the repair may spend 20% of area on 1% of period.
 
-set_opt_config -area_per_period 20 -spend_slack 1
+set_opt_config -area_per_period 20
 set arguments [list -extract_args [list -ext_model_file $::eco_rules] -route_args $::eco_route_args]
 if {$::env(ECO_KIND) eq "setup"} {
   repair_routed_timing {*}$arguments -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold -all_gains
