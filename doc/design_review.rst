@@ -9,7 +9,11 @@ fixed before the RTL was written. A second review of the plan, done the same
 way, added the findings R2-1 to R2-4. The plan then changed: the slice count
 fell to 9, the floorplan moved to the alternative arrangement and ring frames
 are forwarded after two cycles. A third review of the changed plan added R3-1
-to R3-5. The test or run in the last column is the one that shows the fix.
+to R3-5. A fourth review looked at the arrangement tried for release 1.1,
+which holds each slice's prefetch logic at its SRAM, and added R4-1 to
+R4-5. That arrangement was not adopted, and the fixes of R4-1 to R4-3 stand
+in its flow (commit a1f0e3f). The test or run in the last column is the one
+that shows the fix.
 
 First review
 ------------
@@ -195,17 +199,18 @@ Third review
        cells (1.07 mm2 placed) go into a band of about 360 by 2915 um, 84 to
        100% dense, while the orderer strip stays at about 27%
      - serious
-     - Not fixed. The trial placement met timing with the band full, and
-       the trial route overflowed 14,941 gcell edges, most of them in the band
-       over columns 0 and 1. Keeping each slice's prefetch and port-0 logic in
-       the spare vertical channel beside its SRAM is the fix to try next
+     - Not fixed. Holding each slice's prefetch logic in a region over its
+       SRAM and its port 0 capture under it (runs R21 to R25) took the
+       repair on the read data from 7,481 um2 to nothing and the slice's own
+       repair from 40,805 to 36,037 um2, but the clk_evt trunk then missed
+       the 4.5 ns insertion limit by 0.39 to 0.67 ns, so release 1.1 keeps
+       the arrangement of release 1.0
      - Trial placement and global route, run R08, and the density map and
-       growth breakdown of runs R15 to R19. With 9 slices the band is at
+       growth breakdown of runs R15 to R20. With 9 slices the band is at
        72.9% after routing, half a point above the block, with no 50 um bin
-       over 90%. The finding costs about 7,800 um2 of repair buffers on the
-       prefetch wires of SRAM rows 1 and 2 (0.35 points of utilization) and
-       half of the trial route's overflowed gcell edges, which the detailed
-       router clears
+       over 90%. In release 1.0 seven slices sit in the band, 620 to 1,530
+       um from their read ports (*R20 Growth by path class*), and the
+       finding costs 7,481 um2 of repair on the read data
    * - R3-2
      - An entry at 2^18 - 1 with coarse 15, a carry and width 255 keeps its
        pin high until 2^18 + 274, while the 32-cycle drain closed the shot at
@@ -245,3 +250,67 @@ Third review
        (answered as refused, may have taken effect, safe to repeat) and the
        refusal window after the reset
      - Bench run ``test=resets`` (evt reset during writes)
+
+Fourth review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The record copies of the fire register (rec_valid, rec_vernier, 7
+       flops a slice) were planned for the band, but they read only the
+       fire register at the SRAM and feed only the orderer, so the placer may
+       leave them anywhere on the way and the band rule fails
+     - moderate
+     - They belong to the prefetch part and its region. In run R21q, 62 of
+       them stood under the band
+     - Floorplan check of that flow on the placement of R22
+   * - R4-2
+     - The channel between two rows is 73.4 um, not 73.9, and the two
+       regions and halos leave 5.4 um of it. If a region kept out other
+       cells, the clock leaves, hold buffers and repair buffers of the
+       channel's 200 or so sinks would stand up to 340 um away, in the
+       vertical channels
+     - low
+     - The regions are inclusive: once placed, other cells may join them
+     - Layout R22: clock tree, hold repair and legalization with no router
+       or placement fault
+   * - R4-3
+     - The plan listed the channel's contents in the reverse order in one
+       place, and a script that followed it would put each region 24 to 34
+       um further from its pins, with its data wires crossing the other
+       region
+     - low
+     - Each region is derived from its own SRAM's edge, the prefetch region
+       from the top edge and the port 0 region from the bottom edge
+     - The floorplan check of that flow compares both edges of all 18
+       regions with the SRAMs
+   * - R4-4
+     - The configuration readback runs from the register file's channel
+       select up to the band and back to the slice's readback register in
+       one cycle. Placed at the register file, that register would see
+       about 8.6 mm of wire for slice 8, 8.2 to 9.1 ns against 8.4 ns
+     - low
+     - Not changed. The readback registers are left free and the placer puts
+       them on the way, and a region for them beside port 0 or at the foot
+       of the band made the global route fail or cross the die elsewhere
+       (R21n, R21p)
+     - Layout R22, whose sign-off slack check passed
+   * - R4-5
+     - The shortest clk_evt trunk from its pin at the south-east to the
+       north-west of the band is 4.7 mm, 2.8 to 3.8 ns against the 2.0 ns of
+       the trunk budget, which puts insertion at 4.9 to 5.9 ns
+     - moderate
+     - Not borne out by release 1.0, whose scripted trunk gives 4.406 ns.
+       The changed arrangement did miss the limit (4.89 to 5.17 ns in R22 to
+       R24), there by late SRAM clock pins (R22) and a local tree of 3,343
+       sinks under one tap (R24) rather than by the trunk's length, and it
+       was not adopted for that reason
+     - Own clock report on every layout (R22 to R24, and the release runs)

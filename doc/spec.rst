@@ -583,6 +583,21 @@ growth that a routed layout can still take within the targets, the hold
 buffers of at most 2% of the cell area: 71.6% x 1.02 = 73.0%. A layout above
 it must route clean before the limit is derived again from it.
 
+Release 1.1 keeps this arrangement. An arrangement that holds each slice's
+port 1 capture, prefetch, queue, head compare and fire register in a region
+of 683 by 34 um over its SRAM's top edge, and its port 0 capture in one of
+683 by 14 um under the bottom edge, with the row channels grown to 68 um
+and open to the placer, was taken to GDS in runs R22 to R25. Only 21 wires
+then cross from a slice's SRAM to its decision logic in the band. It routed
+with 7.69 m of wire against 7.96 m and no 50 um bin over 90%, and took the
+repair on the read data to nothing, but it recovered only 7,900 um2 of cell
+area, and its clk_evt trees reached 4.89 to 5.17 ns of insertion at the
+slow corner against the 4.5 ns limit. Its SRAM clock pins came late behind
+long local branches (R22), and with those mended one tap of the trunk
+gathered 3,343 sinks under a 1.2 ns local tree, to which the trunk delays
+every other tap (R24). *R21 to R25 Slice logic beside its SRAM* records the runs,
+and commit a1f0e3f holds the flow of that arrangement.
+
 clk_evt enters on the south edge beside the keep-out. Its insertion budget of
 4.5 ns is split into 1.0 ns for the controller, 2.0 ns for a scripted trunk
 and 1.1 ns for the local tree. The channel band gets its own balanced branch,
