@@ -5,8 +5,9 @@ BALATON-EVR is delivered as a flat hard block of 2915.02 by 2333.76 um with
 eleven SRAMs inside. It needs the three functional clocks, their resets, the
 permits, the fiber words, the ring and the test pins described in
 *BALATON-EVR interface*. This page says what the chip around it must provide
-and what the hand-off views hold. Figures come from run R20, the release
-build, unless a row says otherwise.
+and what the hand-off views hold. Figures come from run R26, the build of
+release 1.1, unless a row says otherwise. Its layout is that of release 1.0
+(run R20), and every figure below came out the same in both runs.
 
 Clocks
 ------

@@ -203,6 +203,52 @@ markers.
      - 6.80 mm2
      - Clean checkout, ECO margins per round; release 1.0 (422aeee)
 
-runs/signoff.csv holds the main figures of the sign-off run on R20, as
-``signoff run --record`` wrote them, in place of R15's. Sign-off's record
+   * - R21
+     - Trial route
+     - +0.798 ns placed, -0.508 ns routed (R21e)
+     - 0
+     - not run
+     - 5,065 (R21e); 5,291 to 627,403 in the other trials
+     - not run
+     - 6.80 mm2
+     - Slice regions, trials a to p at placement and trial route
+   * - R22
+     - GDS, partial sign-off
+     - +0.406 ns (flow), slack check passed
+     - 0
+     - +0.128 ns (flow)
+     - 0 after detailed route
+     - 0 router, deck not run
+     - 6.80 mm2
+     - Slice regions: 81 slew pins over, clk_evt 5.167 ns of insertion
+   * - R23, R24
+     - GDS
+     - -0.465 ns (flow, R24)
+     - -2.85 ns
+     - +0.122 ns (flow)
+     - 0 after detailed route
+     - 0 router, deck not run
+     - 6.80 mm2
+     - SRAM clock pins to the tap nearest the pin: 4.892 ns of insertion
+   * - R25
+     - Clock tree
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 6.80 mm2
+     - Taps capped at twice the mean sink count: trunk balance 5.276 ns
+   * - R26
+     - GDS, full sign-off, release
+     - +0.192 ns (ss, every mode)
+     - 0
+     - +0.099 ns (func and capture, ff)
+     - 0 after detailed route
+     - 0 router, 0 deck
+     - 6.80 mm2
+     - Clean checkout, floorplan of release 1.0; release 1.1
+
+runs/signoff.csv holds the main figures of the sign-off run on R26, as
+``signoff run --record`` wrote them, in place of R20's. Sign-off's record
 check compares every later whole run with it.
