@@ -36,7 +36,14 @@ the new tie-cell case among them.
 CI ran ``bash .ci/run`` on another clean clone of a52b25a with an empty HOME
 while R26 ran, and passed in 35 minutes.
 
-The release run is recorded below once made on the release commit.
+The release commit is cbbffd0, which adds the records, the documents and
+the open targets in signoff/pending to a52b25a. ``signoff run --release`` on
+it, on R26's build, gave::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 38 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS balaton_evr: 31 passed; not applicable: frozen, rebuilt, levels
 
 .. list-table::
    :header-rows: 1
