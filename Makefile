@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
   FLOW_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS) SC_LEF=$(CURDIR)/$(CELL_LEF_COPY)
 
-.PHONY: all synth floorplan place grt cts_trunk check check_faults early ci-flow test clean FORCE
+.PHONY: all synth floorplan place grt cts_trunk check check_faults early ci-flow load-rates test clean FORCE
 all: grt cts_trunk check
 
 # Stage inputs
@@ -183,6 +183,28 @@ ci-route: $(BUILD)/final/balaton_evr.def equiv
 
 $(BUILD)/route.v: $(BUILD)/route.def ;
 $(BUILD)/eco.v: $(BUILD)/eco.def ;
+
+# Load rate of every register bank of eight or more flops in the testbench's
+# sustained workload: the flattened RTL with a counter on each bank's enable.
+# R26_POWER may name sign-off's power of each instance, for the units' power.
+BANKS_DIR   := build/banks
+R26_POWER   ?=
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+BANKS_SIM   := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_DIR)/verilog/$(SRAM).v \
+               $(abspath $(BANKS_DIR))/netlist_counted.v \
+               $(abspath model/evr_model_pkg.sv tb/evr_scoreboard.sv tb/evr_stream_driver.sv \
+                 tb/evr_ring_master.sv tb/evr_pin_monitor.sv tb/balaton_evr_tb.sv)
+load-rates:
+	@mkdir -p $(BANKS_DIR)
+	RTL_FILES="$(RTL_FILES)" BANKS_DIR=$(BANKS_DIR) yosys -q -l $(BANKS_DIR)/yosys.log -c scripts/register_banks.tcl > /dev/null
+	python3 scripts/load_monitor.py $(BANKS_DIR)/design.json $(BANKS_DIR)/netlist.v \
+	  $(BANKS_DIR)/netlist_counted.v $(BANKS_DIR)/banks.tsv
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(BANKS_SIM) > $(BANKS_DIR)/files.f
+	rm -f $(BANKS_DIR)/bank_loads.txt
+	cd $(BANKS_DIR) && $(SIM_CMD) -f files.f --top balaton_evr_tb +test=workload +period_ns=9.09 > workload.log 2>&1
+	grep -qx "BENCH PASS" $(BANKS_DIR)/workload.log || { tail -5 $(BANKS_DIR)/workload.log; exit 1; }
+	python3 scripts/load_table.py $(BANKS_DIR)/banks.tsv $(BANKS_DIR)/bank_loads.txt $(R26_POWER) > $(BANKS_DIR)/load_rates.rst
+	@tail -3 $(BANKS_DIR)/load_rates.rst
 
 # The test command: the bench on the RTL, its coverage and the mutants
 test:

@@ -536,6 +536,160 @@ one domain receives a clock.
 Scan uses 16 chains: chain 0 in clk_rx, chain 1 in clk_ring and chains 2 to 15
 in clk_evt. No chain crosses a domain or ends on a synchronizer's first stage.
 
+Clock gating
+------------
+
+Registers that hold their value in most cycles get their clock through a
+library clock gate, so that their clock pins and the clock wiring below the
+gate are idle while they hold. Each gated bank is one group of flops that the
+RTL loads on one enable, with one gate of its own. The gate is the kit's
+integrated clock gate with test enable (sky130_fd_sc_hd__sdlclkp_4) behind
+the clock-gate wrapper ``evr_clock_gate``. It is instantiated in the RTL,
+never inserted by synthesis. The gate's enable is the enable that the bank
+had before gating: the condition of its ``if`` in the register process, or,
+where the process assigns the bank in every cycle, the condition under which
+the new value differs from a hold. The bank's flops then load their new value
+on every gated edge, and the hold multiplexer or enable flop goes.
+
+The load rate of a bank is the share of its clock's cycles in which its
+enable is high in the sustained workload, the testbench run that gives
+sign-off's power activity. We measure it on the released RTL
+(*R27 Register bank load rates*), for every bank of eight or more flops,
+and gate every bank whose rate is below one half. The workload fires 864
+entries in 94,715 cycles, so every bank with an enable loads in under 7% of
+its cycles, and most in under 0.1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bank
+     - Gates
+     - Flops each
+     - Enable
+   * - Orderer
+     - Fired queue entry
+     - 128
+     - 44
+     - Lane write of the entry's lane and row match
+   * - Orderer
+     - Cut queue entry
+     - 128
+     - 31
+     - Lane write of the entry's lane and row match
+   * - Orderer
+     - Log write register, window count, record count, busy count
+     - 4
+     - 73, 20, 10, 32
+     - ``log_write``, the count's start or run, ``arm`` or ``log_write``
+   * - Slice
+     - Channel configuration
+     - 8 a slice
+     - 22
+     - ``cfg_write`` for that channel
+   * - Slice
+     - Prefetch queue place
+     - 3 a slice
+     - 32
+     - Fill of that place, or a shift on ``head_match`` (places 0 and 1)
+   * - Slice
+     - Overlap spacing count
+     - 8 a slice
+     - 9
+     - ``fired``, or a count above zero
+   * - Slice
+     - Window count, read index, last offset, fire vernier and mask
+     - 4 a slice
+     - 19, 9, 18, 14
+     - Window start or open, ``arm`` or ``issue``, ``fetch_accept``,
+       ``head_match``
+   * - Slice and shot log
+     - SRAM read capture
+     - 2 a slice SRAM, 1 a log SRAM
+     - 32
+     - The read strobe of the port
+   * - Trigger channel
+     - Code store with its write pointer
+     - 1 a channel
+     - 51
+     - ``delayed``
+   * - Trigger channel
+     - Width count
+     - 1 a channel
+     - 8
+     - A pulse start, or a pulse with more than one cycle left
+   * - Register file
+     - Access, acknowledge, configuration write and readback registers
+     - 10
+     - 9 to 49
+     - Start and finish of an access, and the register write strobes
+   * - Timebase
+     - Timestamp and window payloads, loaded timestamp, shot number,
+       start time, window count
+     - 6
+     - 21 to 48
+     - The word strobes of the decoded messages, the window start and run
+   * - Elastic buffer
+     - Storage word (clk_rx), depth registers (clk_evt)
+     - 16 and 1
+     - 20
+     - Write of that word, the depth update
+   * - Stream decoder
+     - CRC register (clk_rx)
+     - 1
+     - 16
+     - A word of a framed message
+   * - Ring node
+     - Request address and data bytes, command, read data (clk_ring)
+     - 8
+     - 8 to 33
+     - The byte strobes of the frame, the acknowledge
+
+Banks without an enable load in every cycle and are not gated: the sort
+network's stage registers (5,681 flops), the decoder's input pipeline, the
+ring node's output shift register and the channels' delay markers. The word
+register at the elastic buffer's read side (load rate 0.9995) and its write
+count (0.9996) load in nearly every cycle and are not gated either. The
+clock controllers' own flops make the clocks, are not scanned and are never
+gated.
+
+The test enable of every gate is scan_en. In functional mode scan_en is 0
+and the gate follows its enable. In shift mode scan_en is 1, so the gate is
+transparent and every flop of every chain shifts on scan_clk whatever its
+enable. In capture mode scan_en is 0 again, so the launch and capture
+pulses load a bank only when its enable is high, exactly as in functional
+operation. The capture then also tests the enable logic, and it does not
+load the gated banks on pulses that function would not give them. scan_en
+reaches every test pin within 30 ns of its port, as it reaches the flops.
+
+The gate's latch is transparent while its clock is low, so an enable only
+has to settle before the rising edge at the gate's own clock pin. That pin is
+one gate delay ahead of the bank's flops, so the enable path gets the period
+less the uncertainty, the gate's setup and that advance of about 0.4 ns at
+the slow corner. Every enable is a register or shallow logic of registers in
+the same domain. The deepest is the queue entry's, which runs from the sort
+network's output register and the free count through the lane rotation and
+the row compare, about half the period at the slow corner.
+
+Asynchronous resets of gated banks act without a clock, as before, and banks
+without a reset are written before they are read, as before. The latch of a
+gate holds an unknown value from power-up to the first low phase of its
+clock. Every reset's minimum length spans several cycles of its domain's
+clock, so all latches hold their enables before the first edge after reset.
+In that cycle a bank loads exactly when its enable is high, as it did before
+gating. A change of mode moves scan_en and the clock mux, and the gate's
+latch only passes a change while its clock is low, so it gives no partial
+pulse.
+
+In the layout each gate stands where its bank's part of the clock tree would
+have its last buffer, at the centre of its bank, and drives the bank's flops
+directly or through the one level of buffers that their load needs. The gate
+then takes a buffer's place and adds no level. The trunk and its taps stay
+as they are, the gates are sinks of the taps beside the ungated flops, and
+the tree builder balances each gated branch against the rest of its tap.
+The clk_evt limits of 4.5 ns of insertion and 0.6 ns of skew at the slow
+corner hold with the gates in the tree.
+
 Floorplan and clocking
 ----------------------
 
