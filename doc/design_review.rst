@@ -12,8 +12,10 @@ are forwarded after two cycles. A third review of the changed plan added R3-1
 to R3-5. A fourth review looked at the arrangement tried for release 1.1,
 which holds each slice's prefetch logic at its SRAM, and added R4-1 to
 R4-5. That arrangement was not adopted, and the fixes of R4-1 to R4-3 stand
-in its flow (commit a1f0e3f). The test or run in the last column is the one
-that shows the fix.
+in its flow (commit a1f0e3f). A fifth review looked at the clock gating plan
+of release 1.2 before its RTL was written and added R5-1 to R5-6, and the
+building of it added R5-7 and R5-8. The test or run in the last column is
+the one that shows the fix.
 
 First review
 ------------
@@ -314,3 +316,106 @@ Fourth review
        sinks under one tap (R24) rather than by the trunk's length, and it
        was not adopted for that reason
      - Own clock report on every layout (R22 to R24, and the release runs)
+
+Fifth review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - A gate cannot take a last buffer's place as planned. sdlclkp_4 reaches
+       the 150 ps clock-pin slew at typical at about 47 fF, so a 44-flop queue
+       entry (75 fF of pins) gives 0.24 ns. Even unloaded it takes 0.35 ns at
+       ss, more than the 0.31 ns of the whole local tree on the release's
+       worst path, so gated branches are 0.35 to 0.47 ns late: 4.8 ns of
+       insertion if balanced, 0.89 ns of skew if not. A gate at an inverted
+       node of the local tree would clock its bank on the wrong edge
+     - serious
+     - Each gate is copied per tap tile and per group of at most 12 flops that
+       lie together, and each copy drives its group itself at the group's
+       centre. The tree builder feeds the gates a clock of the right polarity.
+       The orderer's gates, beside the clock's entry, get a branch of their own
+       from the trunk's root, and the upper trunk levels are three cells wide.
+       The banks under the H-tree's taps (slices, channels, register file,
+       timebase) stay ungated, since their gates took the trial trees to 4.6 to
+       5.5 ns
+     - Trial trees of *R28 Clock trees with gated banks*; own clock report and
+       clock-slew check on every corner and mode of layout R29, and sign-off's
+       clocks check
+   * - R5-2
+     - The trigger channel's code store is eight entries of six flops with
+       their own write selects. One gate on ``delayed`` with the hold muxes
+       removed would overwrite every entry on each delayed pulse: coarse 8,
+       entries at 1000 (vernier 5) and 1002 (vernier 9) show code 9 at 1012
+     - moderate
+     - The code store stays ungated (R5-1). Where one gate covers several
+       entries, the entry selects stay as multiplexers
+     - Bench runs ``test=overlap`` and ``test=permit``, which keep several
+       delayed pulses with different codes pending on a channel
+   * - R5-3
+     - The register file's readback registers have no enable. Gated on the
+       end of an access, ``ack_rdata`` would take the previous access's value,
+       so a read of channel 3 after channel 2 returns channel 2's configuration
+     - moderate
+     - Banks without an enable are never gated, and the register file stays
+       ungated (R5-1)
+     - Bench run ``test=ring``, which reads back different addresses in turn
+   * - R5-4
+     - The ring node's enables as first planned left out the handshake guard
+       and the error path. Gated on the acknowledge alone, an unknown command
+       after a read of 0x1234ABCD answers with that data instead of 0, and a
+       frame arriving during an access would change the held address under
+       clk_evt
+     - moderate
+     - Each ring gate takes the RTL's full condition: the byte strobes include
+       ``capture``, which holds while a request is open, and the response
+       loads on the refused and unknown commands as well as at the end of a
+       request
+     - Bench runs ``test=ring`` and ``test=resets``; planted faults on the ring
+       node's gate enables
+   * - R5-5
+     - Several enables in the plan's table were not the RTL's: the prefetch
+       place held on ``arm``, the last offset needed ``~arm``, the timebase
+       window count needed ``arm_ok``, the CRC needed ``frame_init_q``, and the
+       orderer's drop counts were missing
+     - low
+     - The table gives each gated bank's RTL condition, and the drop counts are
+       listed as banks without an enable
+     - Bench on the RTL, and the RTL-to-netlist proof on the final netlist
+   * - R5-6
+     - The enable budget counted a clock advance of 0.4 ns, but the advance is
+       the whole gated branch, and the queue entry's enable had only 0.614 ns
+       of slack in the release
+     - low
+     - The specification states the advance as the gate's delay and names the
+       queue entry's enable as the deepest one
+     - Sign-off's slack check, setup and gating checks, in every mode at both
+       corners on layout R29
+   * - R5-7
+     - With scan_en on the gates' test enables in the RTL, the RTL's shift
+       mode loaded every gated bank with its next state on each scan_clk
+       edge: the test-mode run counted three buffer restarts where it expects
+       one
+     - moderate
+     - The RTL ties the bank gates' test enables low, and the layout joins
+       them to scan_en when it swaps the flops for scan flops
+     - Bench run ``test=modes``; the scan flush through all chains with every
+       functional enable held low, which fails on a netlist with one gate's
+       test enable cut
+   * - R5-8
+     - In a two-state simulation that starts with a reset already low there is
+       no reset edge, so a gated bank with an asynchronous reset whose enable
+       is low in reset keeps its start value after reset. The CRC register
+       stayed at 0 instead of FFFF
+     - moderate
+     - The enable of a gate of a bank with a reset is ``~rst_n`` or the bank's
+       own enable, so the bank sees clock edges in reset as an ungated one does
+     - Sign-off's bench runs in a two-state simulator, and its gate-level runs
+       from random and all-ones starts

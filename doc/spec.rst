@@ -541,154 +541,183 @@ Clock gating
 
 Registers that hold their value in most cycles get their clock through a
 library clock gate, so that their clock pins and the clock wiring below the
-gate are idle while they hold. Each gated bank is one group of flops that the
-RTL loads on one enable, with one gate of its own. The gate is the kit's
-integrated clock gate with test enable (sky130_fd_sc_hd__sdlclkp_4) behind
-the clock-gate wrapper ``evr_clock_gate``. It is instantiated in the RTL,
-never inserted by synthesis. The gate's enable is the enable that the bank
-had before gating: the condition of its ``if`` in the register process, or,
-where the process assigns the bank in every cycle, the condition under which
-the new value differs from a hold. The bank's flops then load their new value
-on every gated edge, and the hold multiplexer or enable flop goes.
+gate are idle while they hold. A bank is the flops that the RTL loads under
+one enable, and each gated bank has a gate of its own: the kit's integrated
+clock gate with test enable (sky130_fd_sc_hd__sdlclkp_4) behind the
+clock-gate wrapper ``evr_clock_gate``, instantiated in the RTL and never
+inserted by synthesis. The gate's enable is the condition under which the
+released RTL assigned the bank, including any earlier branch that leaves it
+unassigned. The bank's flops then load their new value on every gated edge,
+and the hold multiplexer or enable flop goes.
 
 The load rate of a bank is the share of its clock's cycles in which its
 enable is high in the sustained workload, the testbench run that gives
-sign-off's power activity. We measure it on the released RTL
-(*R27 Register bank load rates*), for every bank of eight or more flops,
-and gate every bank whose rate is below one half. The workload fires 864
-entries in 94,715 cycles, so every bank with an enable loads in under 7% of
-its cycles, and most in under 0.1%.
+sign-off's power activity. *R27 Register bank load rates* measures it for
+every bank of eight or more flops of the released RTL. The workload fires
+864 entries in 94,715 cycles, so every bank with an enable loads in under 7%
+of its cycles, and most in under 0.1%.
+
+Gated banks
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Bank
+     - Clock
      - Gates
      - Flops each
      - Enable
    * - Orderer
      - Fired queue entry
+     - clk_evt
      - 128
      - 44
-     - Lane write of the entry's lane and row match
+     - ``lane_write`` of the entry's lane, and the lane's row equal to the
+       entry's row
    * - Orderer
      - Cut queue entry
+     - clk_evt
      - 128
      - 31
-     - Lane write of the entry's lane and row match
+     - As for the fired queue
    * - Orderer
-     - Log write register, window count, record count, busy count
-     - 4
-     - 73, 20, 10, 32
-     - ``log_write``, the count's start or run, ``arm`` or ``log_write``
-   * - Slice
-     - Channel configuration
-     - 8 a slice
-     - 22
-     - ``cfg_write`` for that channel
-   * - Slice
-     - Prefetch queue place
-     - 3 a slice
-     - 32
-     - Fill of that place, or a shift on ``head_match`` (places 0 and 1)
-   * - Slice
-     - Overlap spacing count
-     - 8 a slice
-     - 9
-     - ``fired``, or a count above zero
-   * - Slice
-     - Window count, read index, last offset, fire vernier and mask
-     - 4 a slice
-     - 19, 9, 18, 14
-     - Window start or open, ``arm`` or ``issue``, ``fetch_accept``,
-       ``head_match``
-   * - Slice and shot log
-     - SRAM read capture
-     - 2 a slice SRAM, 1 a log SRAM
-     - 32
-     - The read strobe of the port
-   * - Trigger channel
-     - Code store with its write pointer
-     - 1 a channel
-     - 51
-     - ``delayed``
-   * - Trigger channel
-     - Width count
-     - 1 a channel
-     - 8
-     - A pulse start, or a pulse with more than one cycle left
-   * - Register file
-     - Access, acknowledge, configuration write and readback registers
-     - 10
-     - 9 to 49
-     - Start and finish of an access, and the register write strobes
-   * - Timebase
-     - Timestamp and window payloads, loaded timestamp, shot number,
-       start time, window count
-     - 6
-     - 21 to 48
-     - The word strobes of the decoded messages, the window start and run
-   * - Elastic buffer
-     - Storage word (clk_rx), depth registers (clk_evt)
-     - 16 and 1
+     - Log write address and data
+     - clk_evt
+     - 1
+     - 73
+     - ``log_write``
+   * - Orderer
+     - Window count
+     - clk_evt
+     - 1
      - 20
-     - Write of that word, the depth update
+     - The delayed window start, or a count below its end
+   * - Orderer
+     - Record count, busy count
+     - clk_evt
+     - 2
+     - 10, 32
+     - ``arm`` or ``log_write``; ``arm`` or ``log_write`` with the busy
+       count below its end
+   * - Elastic buffer
+     - Storage word
+     - clk_rx
+     - 16
+     - 20
+     - ``wr_valid`` with the write count at that word
    * - Stream decoder
-     - CRC register (clk_rx)
+     - CRC register
+     - clk_rx
      - 1
      - 16
-     - A word of a framed message
+     - The start or a word of a framed message
    * - Ring node
-     - Request address and data bytes, command, read data (clk_ring)
-     - 8
-     - 8 to 33
-     - The byte strobes of the frame, the acknowledge
+     - Command, address bytes, data bytes
+     - clk_ring
+     - 7
+     - 9, 8, 8
+     - The byte's place in an own frame that is captured while no request
+       is open
+   * - Ring node
+     - Response data and error
+     - clk_ring
+     - 1
+     - 33
+     - A refused or unknown command in the idle state, or the end of a
+       request
 
-Banks without an enable load in every cycle and are not gated: the sort
-network's stage registers (5,681 flops), the decoder's input pipeline, the
-ring node's output shift register and the channels' delay markers. The word
-register at the elastic buffer's read side (load rate 0.9995) and its write
-count (0.9996) load in nearly every cycle and are not gated either. The
-clock controllers' own flops make the clocks, are not scanned and are never
-gated.
+Banks that stay ungated
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The test enable of every gate is scan_en. In functional mode scan_en is 0
-and the gate follows its enable. In shift mode scan_en is 1, so the gate is
-transparent and every flop of every chain shifts on scan_clk whatever its
-enable. In capture mode scan_en is 0 again, so the launch and capture
-pulses load a bank only when its enable is high, exactly as in functional
-operation. The capture then also tests the enable logic, and it does not
-load the gated banks on pulses that function would not give them. scan_en
-reaches every test pin within 30 ns of its port, as it reaches the flops.
+Banks without an enable load in every cycle: the sort network's stage
+registers (5,681 flops), the decoder's input pipeline, the ring node's
+output shift register, the channels' delay markers and the orderer's drop
+counts. The word register at the elastic buffer's read side (load rate
+0.9995) and its write count (0.9996) load in nearly every cycle. The clock
+controllers' own flops make the clocks and are never gated.
 
-The gate's latch is transparent while its clock is low, so an enable only
+The banks of the slices (channel configuration, prefetch places, spacing
+counts, window counts, read index, last offset, fire vernier and mask, and
+the SRAM read captures), of the trigger channels (code store and width
+count), of the register file, the timebase, the elastic buffer's read side
+and the log SRAMs' read capture have enables and low load rates, but stay
+ungated because of the clk_evt tree. They sit under taps of the trunk's
+H-tree, which all receive the clock within about 0.3 ns of the latest tap,
+and a gate adds its own delay of 0.35 to 0.5 ns at the slow corner to its
+branch. With these banks gated the trial trees of *R28 Clock trees with
+gated banks* reached 4.60 to 5.5 ns of insertion at the placement
+estimate, against the 4.5 ns limit and the 4.35 ns of release 1.1. The
+orderer can be gated because it sits beside the clock's entry, where the
+layout gives its gates a branch of their own (below).
+
+Test enable and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL ties every bank gate's test enable low, because the RTL has no scan:
+its shift mode runs the function on scan_clk, and a transparent gate there
+would load the banks with their next state in every scan_clk cycle. The
+layout joins the test enable (SCE) of every bank gate to scan_en when it
+swaps the flops for scan flops, as it joins their scan enables. In the
+netlist the test enable is therefore 0 in functional mode, so the gate
+follows its enable. It is 1 in shift mode, so every gate is open and every
+flop of every chain shifts on scan_clk whatever its enable. In capture mode
+it is 0 again, so the launch and capture pulses load a bank only when its
+enable is high, exactly as in functional operation, and the capture also
+tests the enable logic. scan_en reaches every test pin within 30 ns of its
+port, as it reaches the flops. The clock controllers' gates keep their test
+enables tied low.
+
+A gate of a bank with an asynchronous reset also opens while that reset is
+asserted: its enable is ``~rst_n`` or the bank's own enable. The reset acts
+without a clock in silicon, but in a two-state simulation that starts with
+the reset already low there is no reset edge, and an ungated flop is reset
+only by the clock edges that it sees during reset. The open gate gives a
+gated bank the same edges, so its reset behaves as before in every simulator
+and from every start state. Banks without a reset (the queue entries and
+the storage words) keep their gates closed in reset, so the storage words
+stay stable through a clk_rx reset as before. The latch of a gate holds an
+unknown value from power-up to the first low phase of its clock, and every
+reset's minimum length spans several cycles of its clock, so all latches
+hold their enables before the first edge after reset. In that cycle a bank
+loads exactly when its enable is high, as it did before gating. A change of
+mode moves scan_en and the clock mux, and a gate's latch passes a change
+only while its clock is low, so it gives no partial pulse.
+
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+The latch of a gate is transparent while its clock is low, so an enable only
 has to settle before the rising edge at the gate's own clock pin. That pin is
-one gate delay ahead of the bank's flops, so the enable path gets the period
-less the uncertainty, the gate's setup and that advance of about 0.4 ns at
-the slow corner. Every enable is a register or shallow logic of registers in
-the same domain. The deepest is the queue entry's, which runs from the sort
-network's output register and the free count through the lane rotation and
-the row compare, about half the period at the slow corner.
+earlier than the bank's flops by the gate's delay, 0.35 to 0.5 ns at the
+slow corner, so an enable gets the period less the uncertainty, the gate's
+setup (0.26 to 0.43 ns) and that advance. Every enable is a register or
+shallow logic of registers in the same domain, except the ring node's,
+which also takes ``ring_in_valid`` and ``ring_in_data`` from their ports,
+as before, within the ring's 16 ns input budget of a 40 ns period. The
+deepest clk_evt enable is the queue entry's, from the sort network's output
+register and the write pointer through the lane rotation and the row
+compare.
 
-Asynchronous resets of gated banks act without a clock, as before, and banks
-without a reset are written before they are read, as before. The latch of a
-gate holds an unknown value from power-up to the first low phase of its
-clock. Every reset's minimum length spans several cycles of its domain's
-clock, so all latches hold their enables before the first edge after reset.
-In that cycle a bank loads exactly when its enable is high, as it did before
-gating. A change of mode moves scan_en and the clock mux, and the gate's
-latch only passes a change while its clock is low, so it gives no partial
-pulse.
+Gates in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~
 
-In the layout each gate stands where its bank's part of the clock tree would
-have its last buffer, at the centre of its bank, and drives the bank's flops
-directly or through the one level of buffers that their load needs. The gate
-then takes a buffer's place and adds no level. The trunk and its taps stay
-as they are, the gates are sinks of the taps beside the ungated flops, and
-the tree builder balances each gated branch against the rest of its tap.
-The clk_evt limits of 4.5 ns of insertion and 0.6 ns of skew at the slow
-corner hold with the gates in the tree.
+A gate stands where the last buffer of its bank's branch would stand and
+drives its flops itself. The flops of one queue entry are spread across the
+queue in bit order, so the layout copies each gate: a bank is split by the
+tiles of the trunk's taps, and within a tile into groups of at most 12 flops
+that lie together, and each group gets a copy of the gate at its centre,
+with the same enable, test enable and clock. Gates within 1,500 um of the
+clk_evt controller, which is all of the orderer's queue entries and most of
+its counters, get a branch of their own from the trunk's root buffer: one
+tap for each tile that holds them, at the end of a run of repeaters, so that
+they receive the clock ahead of the H-tree's taps by the length of the
+spine. The tree builder then makes the trees from those taps to the gates,
+and from the H-tree's taps to everything else. The upper four levels of the
+trunk and its root are three cells wide, which takes about 0.1 ns off every
+tap. The clk_evt limits of 4.5 ns of insertion and 0.6 ns of skew at the
+slow corner hold with the gates in the tree.
 
 Floorplan and clocking
 ----------------------
