@@ -109,7 +109,7 @@ module evr_event_orderer #(
 
   evr_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (~rst_n | (start_d2_q | ~&window_count_q)),
+    .enable      (start_d2_q | ~&window_count_q),
     .test_enable (1'b0),
     .gated_clk   (count_clock)
   );
@@ -342,7 +342,7 @@ module evr_event_orderer #(
 
   evr_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (~rst_n | log_write),
+    .enable      (log_write),
     .test_enable (1'b0),
     .gated_clk   (write_clock)
   );
@@ -389,7 +389,7 @@ module evr_event_orderer #(
 
   evr_clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (~rst_n | (arm | log_write)),
+    .enable      (arm | log_write),
     .test_enable (1'b0),
     .gated_clk   (record_clock)
   );
@@ -406,7 +406,7 @@ module evr_event_orderer #(
 
   evr_clock_gate u_busy_gate (
     .clk         (clk),
-    .enable      (~rst_n | (arm | (log_write & ~&busy_q))),
+    .enable      (arm | (log_write & ~&busy_q)),
     .test_enable (1'b0),
     .gated_clk   (busy_clock)
   );

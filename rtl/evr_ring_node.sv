@@ -238,7 +238,7 @@ module evr_ring_node (
 
   evr_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (~rst_n | response_load),
+    .enable      (response_load),
     .test_enable (1'b0),
     .gated_clk   (response_clock)
   );

@@ -204,7 +204,7 @@ module evr_stream_decoder (
 
   evr_clock_gate u_crc_gate (
     .clk         (clk),
-    .enable      (~rst_n | (frame_init_q | frame_feed_q)),
+    .enable      (frame_init_q | frame_feed_q),
     .test_enable (1'b0),
     .gated_clk   (crc_clock)
   );
