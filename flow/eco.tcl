@@ -37,9 +37,14 @@ proc report_slack {label} {
 }
 report_slack before
 
-# Repair, routing and extraction again, by the hook of the tools
+# Repair, routing and extraction again, by the hook of the tools, or the
+# clock's tap balance
 remove_fillers
-source $::env(ECO_REPAIR_TCL)
+if {$::env(ECO_KIND) eq "clock"} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+} else {
+  source $::env(ECO_REPAIR_TCL)
+}
 
 # Long nets routed again can break the antenna rule again
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
