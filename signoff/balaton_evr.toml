@@ -114,6 +114,14 @@ files = ["model/evr_model_pkg.sv", "tb/evr_scoreboard.sv", "tb/evr_stream_driver
 timescale = "1ns/1ps"
 plusargs = ["+test=modes"]
 
+# Event-to-window latency against the buffer fill D, which the top-level
+# bench never changes
+[[extra_bench]]
+top = "ebuf_depth_tb"
+files = ["model/evr_model_pkg.sv", "tb/evr_stream_driver.sv", "tb/evr_ring_master.sv", "tb/evr_pin_monitor.sv", "tests/ebuf_depth_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # Coverage points that no input reaches
 [[coverage.exclude]]
 module = "evr_event_orderer"
@@ -133,4 +141,40 @@ reason = "The node state has three values in two bits, and only reset and the th
 # The register file's assertion that proves the two-cycle slice readback
 [[fault]]
 patch = "tests/faults/slice_select_late.patch"
+fails = "bench"
+
+# Clock gate enables stuck open and stuck shut, one pair for each gated unit
+[[fault]]
+patch = "tests/faults/orderer_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/orderer_gate_shut.patch"
+fails = "bench"
+
+# Every buffer word then holds the newest write, so the latency no longer
+# follows D. Only the fill bench sees that, and the bench check does not run it.
+[[fault]]
+patch = "tests/faults/ebuf_gate_open.patch"
+command = "make -f tests/bench.mk ebuf_depth"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/ebuf_gate_shut.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/decoder_crc_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/decoder_crc_gate_shut.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_gate_shut.patch"
 fails = "bench"

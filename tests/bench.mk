@@ -1,6 +1,7 @@
 # Testbench runs in the simulator that tools/tools.mk names as SIM_CMD
-#   make -f tests/bench.mk bench       every run of the top-level testbench
+#   make -f tests/bench.mk bench       every top-level run and the buffer fill runs
 #   make -f tests/bench.mk clock_ctrl  the clock controller unit testbench
+#   make -f tests/bench.mk ebuf_depth  event-to-window latency against the buffer fill
 
 ifndef SIM_CMD
 include tools/tools.mk
@@ -31,19 +32,28 @@ RUN_ARGS_reset_min_3 := +test=reset_min +seed=3
 RUN_ARGS_reset_min_8 := +test=reset_min +seed=8
 run_args = $(or $(RUN_ARGS_$(1)),+test=$(1))
 
-PERIOD_NS  := 9.09
-CTRL_SEEDS := 1 2 3 4
+PERIOD_NS   := 9.09
+CTRL_SEEDS  := 1 2 3 4
+DEPTH_SEEDS := 1 2
+
+# Testbench of its own, run with the top-level runs
+DEPTH_FILES := model/evr_model_pkg.sv tb/evr_stream_driver.sv tb/evr_ring_master.sv \
+               tb/evr_pin_monitor.sv tests/ebuf_depth_tb.sv
 
 BENCH_LOGS := $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/$(run).log)
 CTRL_LOGS  := $(foreach seed,$(CTRL_SEEDS),$(BENCH_DIR)/clock_ctrl_$(seed).log)
+DEPTH_LOGS := $(foreach seed,$(DEPTH_SEEDS),$(BENCH_DIR)/ebuf_depth_$(seed).log)
 
 # A run passes when it printed BENCH PASS; the logs are read after all have run
 check_logs = failed="$$(grep -L -x 'BENCH PASS' $(1))"; \
   if [ -n "$$failed" ]; then echo "failed:" $$failed; exit 1; fi; \
   echo "$(words $(1)) runs passed"
 
-.PHONY: bench clock_ctrl FORCE
-bench: $(BENCH_LOGS)
+.PHONY: bench clock_ctrl ebuf_depth FORCE
+bench: $(BENCH_LOGS) $(DEPTH_LOGS)
+	@$(call check_logs,$^)
+
+ebuf_depth: $(DEPTH_LOGS)
 	@$(call check_logs,$^)
 
 clock_ctrl: $(CTRL_LOGS)
@@ -61,3 +71,8 @@ $(CTRL_LOGS): $(BENCH_DIR)/clock_ctrl_%.log: $(BENCH_RTL) tb/clock_ctrl_tb.sv FO
 	@mkdir -p $(BENCH_DIR)
 	-$(SIM_CMD) $(KIT_MODELS) $(BENCH_RTL) tb/clock_ctrl_tb.sv --top clock_ctrl_tb +seed=$* > $@ 2>&1
 	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|clock_ctrl seed $*: |'
+
+$(DEPTH_LOGS): $(BENCH_DIR)/ebuf_depth_%.log: $(BENCH_RTL) $(DEPTH_FILES) FORCE
+	@mkdir -p $(BENCH_DIR)
+	-$(SIM_CMD) $(KIT_MODELS) $(BENCH_RTL) $(DEPTH_FILES) --top ebuf_depth_tb +seed=$* +period_ns=$(PERIOD_NS) > $@ 2>&1
+	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|ebuf_depth seed $*: |'
