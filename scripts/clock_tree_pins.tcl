@@ -10,6 +10,7 @@ proc tree_plain_name {object} {
 proc tree_walk {net} {
   set sinks {}
   set nets {}
+  set seen [dict create $net 1]
   set pending [list $net]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
@@ -26,7 +27,8 @@ proc tree_walk {net} {
       }
       if {[regexp {__(clk)?(bufbuf|buf|bufinv|inv|invlp|dlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$|__s?dlclkp_|__or2_} $cell]} {
         foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $seen [$output getNet]]} {
+            dict set seen [$output getNet] 1
             lappend pending [$output getNet]
           }
         }
