@@ -650,7 +650,10 @@ branch. With these banks gated the trial trees of *R28 Clock trees with
 gated banks* reached 4.60 to 5.5 ns of insertion at the placement
 estimate, against the 4.5 ns limit and the 4.35 ns of release 1.1. The
 orderer can be gated because it sits beside the clock's entry, where the
-layout gives its gates a branch of their own (below).
+layout gives its gates a branch of their own (below). In those trials a tap
+of the H-tree with gates below it also had its SRAM clock pins and ungated
+flops padded by the tree builder with chains of small buffers, which grew
+by 0.4 ns once routed.
 
 Test enable and reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -669,21 +672,28 @@ tests the enable logic. scan_en reaches every test pin within 30 ns of its
 port, as it reaches the flops. The clock controllers' gates keep their test
 enables tied low.
 
-A gate of a bank with an asynchronous reset also opens while that reset is
-asserted: its enable is ``~rst_n`` or the bank's own enable. The reset acts
-without a clock in silicon, but in a two-state simulation that starts with
-the reset already low there is no reset edge, and an ungated flop is reset
-only by the clock edges that it sees during reset. The open gate gives a
-gated bank the same edges, so its reset behaves as before in every simulator
-and from every start state. Banks without a reset (the queue entries and
-the storage words) keep their gates closed in reset, so the storage words
-stay stable through a clk_rx reset as before. The latch of a gate holds an
-unknown value from power-up to the first low phase of its clock, and every
-reset's minimum length spans several cycles of its clock, so all latches
-hold their enables before the first edge after reset. In that cycle a bank
-loads exactly when its enable is high, as it did before gating. A change of
-mode moves scan_en and the clock mux, and a gate's latch passes a change
-only while its clock is low, so it gives no partial pulse.
+A gate follows only its bank's enable, also while its reset is asserted.
+The reset acts without a clock, so a gated bank with a reset is cleared as
+before. The latch of a gate holds an unknown value from power-up to the
+first low phase of its clock, and every reset's minimum length spans
+several cycles of its clock, so all latches hold their enables before the
+first edge after reset. In that cycle a bank loads exactly when its enable
+is high, as it did before gating. A change of mode moves scan_en and the
+clock mux, and a gate's latch passes a change only while its clock is low,
+so it gives no partial pulse.
+
+A two-state simulation that starts with a reset already low has no reset
+edge, so there a gated bank keeps its start value until its enable first
+rises, where an ungated one is cleared by the clock edges in reset. This
+holds no output wrong: the window count's enable is high whenever the count
+is not all ones, the log write register and the ring response are loaded
+before they are used, the CRC is loaded with a constant at each message
+start, and the record and busy counts are cleared by ARM before a shot.
+Only a read of LOG_COUNT or LOG_BUSY before the first ARM shows the start
+value in such a simulation. Opening the gates in reset would avoid it, but
+it put the synchronized resets' tree on every gate's enable, where the
+gating check failed by 1.4 ns at the slow corner (*R28 Clock trees with
+gated banks*).
 
 Timing of the enables
 ~~~~~~~~~~~~~~~~~~~~~
@@ -708,16 +718,22 @@ drives its flops itself. The flops of one queue entry are spread across the
 queue in bit order, so the layout copies each gate: a bank is split by the
 tiles of the trunk's taps, and within a tile into groups of at most 12 flops
 that lie together, and each group gets a copy of the gate at its centre,
-with the same enable, test enable and clock. Gates within 1,500 um of the
-clk_evt controller, which is all of the orderer's queue entries and most of
-its counters, get a branch of their own from the trunk's root buffer: one
-tap for each tile that holds them, at the end of a run of repeaters, so that
-they receive the clock ahead of the H-tree's taps by the length of the
-spine. The tree builder then makes the trees from those taps to the gates,
-and from the H-tree's taps to everything else. The upper four levels of the
-trunk and its root are three cells wide, which takes about 0.1 ns off every
-tap. The clk_evt limits of 4.5 ns of insertion and 0.6 ns of skew at the
-slow corner hold with the gates in the tree.
+with the same enable, test enable and clock.
+
+All clk_evt gates are the orderer's, which sits beside the clock's entry at
+the south-east, while the trunk's H-tree reaches the orderer's tiles only
+after its spine has run to the centre of the die and back. The gates
+therefore get a branch of their own from the trunk's root buffer: one tap
+for each tile that holds gates, at the end of a run of repeaters that starts
+with a buffer of its own beside the root. The gates still count in the
+extent of the sinks from which the H-tree is laid out, so that its taps
+stand where they stood without the branch. The tree
+builder makes the trees from those taps to the gates, and from the H-tree's
+taps to everything else, so no H-tree tap has a gate below it. The branch
+delivers the clock early, and the balancing after the tree adds delay cells
+ahead of its taps as it does ahead of early H-tree taps, so that the gated
+flops arrive with the rest. The clk_evt limits of 4.5 ns of insertion and
+0.6 ns of skew at the slow corner hold with the gates in the tree.
 
 Floorplan and clocking
 ----------------------

@@ -8,8 +8,8 @@ cycles in which the enable is high, counted over the testbench's sustained
 workload (``+test=workload``), which is also the run that gives sign-off's
 power activity.
 
-``make load-rates`` reads the RTL of release 1.1 (commit cbbffd0) into
-Yosys, flattens it, finds each register's enable, and writes the design back
+``make load-rates`` reads the RTL of release 1.1 (commit cbbffd0, given to it
+as ``RTL_FILES`` from an export of that commit's ``rtl`` folder) into Yosys, flattens it, finds each register's enable, and writes the design back
 as a netlist with a counter on every bank of eight or more flops. Synthesis
 does not find the enable of a write at a computed index, so for the orderer's
 queue entries, the elastic buffer's words and the slices' channel
@@ -32,7 +32,13 @@ clock controllers' own flops. The word register at the elastic buffer's read
 side and its write count load in nearly every cycle.
 
 The tables below are written by ``scripts/load_table.py`` from the counts of
-``make load-rates``, and are copied here as it printed them.
+``make load-rates`` on the RTL of commit cbbffd0, and are copied here as it
+printed them. The last column gives the decision of release 1.2 for each
+bank. A bank under the H-tree stays ungated because a gate adds its own
+delay to the clk_evt branch there and the trial trees of *R28 Clock trees
+with gated banks* then missed the insertion limit. Where the flattened
+netlist names a register after a port that it drives, the script gives the
+register's own name.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +50,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - Flops each
      - Load rate, mean
      - Load rate, highest
+     - Gated
    * - Clock controllers
      - ``u_clkctl_rx.delay_q``
      - clk_rx
@@ -51,6 +58,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 12
      - 1.00000
      - 1.00000
+     - no: makes the clock
    * - Clock controllers
      - ``u_clkctl_evt.delay_q``
      - clk_evt
@@ -58,6 +66,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 12
      - 1.00000
      - 1.00000
+     - no: makes the clock
    * - Elastic buffer
      - ``u_ebuf.storage_q[*]``
      - clk_rx
@@ -65,6 +74,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 20
      - 0.06247
      - 0.06248
+     - gated
    * - Elastic buffer
      - ``u_ebuf.depth_low_q``
      - clk_evt
@@ -72,13 +82,15 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 20
      - 0.00001
      - 0.00001
+     - no: under the H-tree (R28)
    * - Elastic buffer
-     - ``u_ebuf.rd_data``
+     - ``u_ebuf.rd_word_q``
      - clk_evt
      - 1
      - 20
      - 0.99946
      - 0.99946
+     - no: rate of one half or more
    * - Elastic buffer
      - ``u_ebuf.wr_count_q``
      - clk_rx
@@ -86,6 +98,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 10
      - 0.99957
      - 0.99957
+     - no: rate of one half or more
    * - Orderer
      - ``u_orderer.u_sort.stage_side``
      - clk_evt
@@ -93,6 +106,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 5681
      - 1.00000
      - 1.00000
+     - no: loads in every cycle
    * - Orderer
      - ``u_orderer.u_fired_queue.entry[*]``
      - clk_evt
@@ -100,6 +114,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 44
      - 0.00002
      - 0.00002
+     - gated
    * - Orderer
      - ``u_orderer.u_cut_queue.entry[*]``
      - clk_evt
@@ -107,34 +122,47 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 31
      - 0.00000
      - 0.00000
+     - gated
    * - Orderer
-     - ``u_orderer.busy_cycles``
+     - ``u_orderer.log_wdata_q``
+     - clk_evt
+     - 1
+     - 73
+     - 0.00234
+     - 0.00234
+     - gated
+   * - Orderer
+     - ``u_orderer.busy_q``
      - clk_evt
      - 1
      - 32
      - 0.00235
      - 0.00235
+     - gated
    * - Orderer
-     - ``u_orderer.u_cut_queue.in_shared``
+     - ``u_orderer.window_count_q``
      - clk_evt
      - 1
      - 20
      - 0.02926
      - 0.02926
+     - gated
    * - Orderer
-     - ``u_orderer.log_count``
+     - ``u_orderer.log_count_q``
      - clk_evt
      - 1
      - 10
      - 0.00235
      - 0.00235
+     - gated
    * - Register file
-     - ``u_regfile.csr_word``
+     - ``u_regfile.event_count, u_timebase.shot_number_q, u_timebase.ts_start_q``
      - clk_evt
      - 6
      - 16 to 48
      - 0.00000
      - 0.00001
+     - no: under the H-tree (R28)
    * - Register file
      - ``u_regfile.access_wdata``
      - clk_evt
@@ -142,6 +170,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 49
      - 0.01011
      - 0.01011
+     - no: under the H-tree (R28)
    * - Register file
      - ``u_regfile.acc_wdata``
      - clk_evt
@@ -149,6 +178,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 42
      - 0.00922
      - 0.00922
+     - no: under the H-tree (R28)
    * - Register file
      - ``u_regfile.ack_rdata``
      - clk_evt
@@ -156,13 +186,15 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 33
      - 0.01011
      - 0.01011
+     - no: under the H-tree (R28)
    * - Register file
-     - ``u_regfile.req_wdata``
-     - clk_ring
-     - 4
-     - 8
-     - 0.04451
-     - 0.04451
+     - ``u_regfile.cfg_wdata``
+     - clk_evt
+     - 1
+     - 25
+     - 0.00076
+     - 0.00076
+     - no: under the H-tree (R28)
    * - Register file
      - ``u_regfile.slice_select``
      - clk_evt
@@ -170,20 +202,23 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 20
      - 0.01011
      - 0.01011
+     - no: under the H-tree (R28)
    * - Register file
-     - ``u_regfile.req_addr``
-     - clk_ring
-     - 2
-     - 8
-     - 0.04451
-     - 0.04451
+     - ``u_regfile.log_rd_addr``
+     - clk_evt
+     - 1
+     - 9
+     - 0.00000
+     - 0.00000
+     - no: under the H-tree (R28)
    * - Ring node
-     - ``u_ring.out_data``
+     - ``u_ring.out_data, stage_data``
      - clk_ring
      - 1
      - 39
      - 1.00000
      - 1.00000
+     - no: loads in every cycle
    * - Ring node
      - ``u_ring.read_data``
      - clk_ring
@@ -191,6 +226,23 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 33
      - 0.04451
      - 0.04451
+     - gated
+   * - Ring node
+     - ``u_ring.req_wdata``
+     - clk_ring
+     - 4
+     - 8
+     - 0.04451
+     - 0.04451
+     - gated
+   * - Ring node
+     - ``u_ring.req_addr``
+     - clk_ring
+     - 2
+     - 8
+     - 0.04451
+     - 0.04451
+     - gated
    * - Ring node
      - ``u_ring.command``
      - clk_ring
@@ -198,27 +250,15 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 9
      - 0.04451
      - 0.04451
+     - gated
    * - Shot log
-     - ``u_log_lo.p0_wdata``
-     - clk_evt
-     - 1
-     - 73
-     - 0.00234
-     - 0.00234
-   * - Shot log
-     - ``u_log_lo.p1_rdata``
+     - ``u_log_lo.p1_rdata, u_log_hi.p1_rdata``
      - clk_evt
      - 1
      - 64
      - 0.00000
      - 0.00000
-   * - Shot log
-     - ``u_log_hi.p1_addr``
-     - clk_evt
-     - 1
-     - 9
-     - 0.00000
-     - 0.00000
+     - no: under the H-tree (R28)
    * - Slice
      - ``gen_slice[*].u_slice.channel_config[*]``
      - clk_evt
@@ -226,6 +266,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 22
      - 0.00001
      - 0.00001
+     - no: under the H-tree (R28)
    * - Slice
      - ``gen_slice[*].u_slice.queue_entry``
      - clk_evt
@@ -233,6 +274,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 32
      - 0.00103
      - 0.00103
+     - no: under the H-tree (R28)
    * - Slice
      - ``gen_slice[*].u_slice.gen_decide[*].spacing``
      - clk_evt
@@ -240,6 +282,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 9
      - 0.00038
      - 0.00051
+     - no: under the H-tree (R28)
    * - Slice
      - ``gen_slice[*].u_slice.u_sram.p0_rdata``
      - clk_evt
@@ -247,6 +290,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 32
      - 0.00000
      - 0.00000
+     - no: under the H-tree (R28)
    * - Slice
      - ``gen_slice[*].u_slice.u_sram.p1_rdata``
      - clk_evt
@@ -254,6 +298,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 32
      - 0.02216
      - 0.02216
+     - no: under the H-tree (R28)
    * - Slice
      - ``gen_slice[*].u_slice.window_count``
      - clk_evt
@@ -261,6 +306,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 19
      - 0.02928
      - 0.02928
+     - no: under the H-tree (R28)
    * - Slice
      - ``gen_slice[*].u_slice.last_offset``
      - clk_evt
@@ -268,27 +314,23 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 18
      - 0.00101
      - 0.00101
+     - no: under the H-tree (R28)
    * - Slice
-     - ``gen_slice[*].u_slice.fire_mask``
+     - ``gen_slice[*].u_slice.fire_mask, fire_vernier``
      - clk_evt
      - 9
      - 14
      - 0.00101
      - 0.00101
+     - no: under the H-tree (R28)
    * - Slice
-     - ``gen_slice[*].u_slice.u_sram.p1_addr``
+     - ``gen_slice[*].u_slice.read_index``
      - clk_evt
      - 9
      - 9
      - 0.00105
      - 0.00105
-   * - Slice
-     - ``gen_slice[*].u_slice.cfg_wdata``
-     - clk_evt
-     - 1
-     - 25
-     - 0.00076
-     - 0.00076
+     - no: under the H-tree (R28)
    * - Stream decoder
      - ``u_decoder.frame_data_q``
      - clk_rx
@@ -296,6 +338,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 64
      - 1.00000
      - 1.00000
+     - no: loads in every cycle
    * - Stream decoder
      - ``u_decoder.crc_q``
      - clk_rx
@@ -303,6 +346,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 16
      - 0.00003
      - 0.00003
+     - gated
    * - Stream decoder
      - ``u_decoder.gap_q``
      - clk_rx
@@ -310,6 +354,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 8
      - 1.00000
      - 1.00000
+     - no: loads in every cycle
    * - Timebase
      - ``u_timebase.timestamp_payload_q``
      - clk_evt
@@ -317,6 +362,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 48
      - 0.00000
      - 0.00000
+     - no: under the H-tree (R28)
    * - Timebase
      - ``u_timebase.load_value_q``
      - clk_evt
@@ -324,6 +370,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 48
      - 0.00000
      - 0.00000
+     - no: under the H-tree (R28)
    * - Timebase
      - ``u_timebase.window_payload_q``
      - clk_evt
@@ -331,6 +378,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 32
      - 0.00002
      - 0.00002
+     - no: under the H-tree (R28)
    * - Timebase
      - ``u_timebase.window_count``
      - clk_evt
@@ -338,6 +386,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 21
      - 0.02929
      - 0.02929
+     - no: under the H-tree (R28)
    * - Trigger channel
      - ``gen_chan[*].u_channel.code_store``
      - clk_evt
@@ -345,6 +394,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 51
      - 0.00000
      - 0.00000
+     - no: under the H-tree (R28)
    * - Trigger channel
      - ``gen_chan[*].u_channel.remaining``
      - clk_evt
@@ -352,6 +402,7 @@ The tables below are written by ``scripts/load_table.py`` from the counts of
      - 8
      - 0.00025
      - 0.00038
+     - no: under the H-tree (R28)
 
 680 banks hold 25014 of the 25798 flops.
 
