@@ -172,7 +172,19 @@ foreach tap $taps {
 }
 puts "Clock balance: $removed delay cells removed, $added added"
 
+# Only the new cells may move: a neighbour moved by the legalizer would keep
+# its old wires, open at its pins
+set locked {}
+foreach cell [$block getInsts] {
+  if {[$cell getPlacementStatus] eq "PLACED" && ![string match clock_balance_* [$cell getName]]} {
+    $cell setPlacementStatus LOCKED
+    lappend locked $cell
+  }
+}
 detailed_placement
+foreach cell $locked {
+  $cell setPlacementStatus PLACED
+}
 global_route -end_incremental
 detailed_route {*}$::eco_route_args
 foreach object $held {
