@@ -45,18 +45,9 @@ module evr_elastic_buffer (
   logic [4:0]  wr_gray_q;
   logic        wr_running_q;
 
-  for (genvar w = 0; w < 16; w++) begin : gen_storage
-    logic storage_clock;
-
-    evr_clock_gate u_storage_gate (
-      .clk         (wr_clk),
-      .enable      (wr_valid & (wr_count_q[3:0] == 4'(w))),
-      .test_enable (1'b0),
-      .gated_clk   (storage_clock)
-    );
-
-    always_ff @(posedge storage_clock) begin
-      storage_q[w] <= {wr_tag, wr_data};
+  always_ff @(posedge wr_clk) begin
+    if (wr_valid) begin
+      storage_q[wr_count_q[3:0]] <= {wr_tag, wr_data};
     end
   end
 

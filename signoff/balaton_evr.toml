@@ -152,17 +152,6 @@ fails = "bench"
 patch = "tests/faults/orderer_gate_shut.patch"
 fails = "bench"
 
-# Every buffer word then holds the newest write, so the latency no longer
-# follows D. Only the fill bench sees that, and the bench check does not run it.
-[[fault]]
-patch = "tests/faults/ebuf_gate_open.patch"
-command = "make -f tests/bench.mk ebuf_depth"
-says = "BENCH FAIL"
-
-[[fault]]
-patch = "tests/faults/ebuf_gate_shut.patch"
-fails = "bench"
-
 [[fault]]
 patch = "tests/faults/decoder_crc_gate_open.patch"
 fails = "bench"
