@@ -255,7 +255,8 @@ foreach gate $gates {
   }
   place_at_centre $gate [lindex $groups 0]
   foreach group [lrange $groups 1 end] {
-    set name "[plain_name $gate]_copy_$gate_copies"
+    # The copy keeps the escapes of the hierarchical name, as the netlist writes it
+    set name "[$gate getName]_copy_$gate_copies"
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
     foreach pin {CLK GATE SCE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
