@@ -13,8 +13,9 @@ to R3-5. A fourth review looked at the arrangement tried for release 1.1,
 which holds each slice's prefetch logic at its SRAM, and added R4-1 to
 R4-5. That arrangement was not adopted, and the fixes of R4-1 to R4-3 stand
 in its flow (commit a1f0e3f). A fifth review looked at the clock gating plan
-of release 1.2 before its RTL was written and added R5-1 to R5-6, and the
-building of it added R5-7 and R5-8. The test or run in the last column is
+of release 1.2 before its RTL was written and added R5-1 to R5-6, the
+building of it added R5-7 and R5-8, and a review of the changed plan added
+R5-9 and R5-10. The test or run in the last column is
 the one that shows the fix.
 
 First review
@@ -419,3 +420,24 @@ Fifth review
        own enable, so the bank sees clock edges in reset as an ungated one does
      - Sign-off's bench runs in a two-state simulator, and its gate-level runs
        from random and all-ones starts
+   * - R5-9
+     - In the changed plan only the gates within 1,500 um of the controller
+       took the branch from the root. 413 of the orderer's 1,315 gate
+       instances lay further out and stayed below H-tree taps, where a gated
+       flop comes 0.45 ns after the tap's ungated ones: 0.62 ns of skew inside
+       tap cenenws alone
+     - serious
+     - Every clk_evt gate takes the branch from the root, and the gates still
+       count in the extent from which the H-tree is laid out, so no H-tree tap
+       has a gate below it
+     - Own clock report on layout R29: 0.591 ns of clk_evt skew at ss
+   * - R5-10
+     - The branch from the root is early, not late: the balancing after the
+       tree put 2 to 4 delay cells ahead of its taps, so the gated flops share
+       only the root with the flops that launch their enables, and routing
+       moves the two kinds of tap apart by up to 0.3 ns
+     - low
+     - The specification says that the branch is delayed to the H-tree's
+       mean. A first ECO round measures every tap on the extracted layout and
+       moves delay cells ahead of it
+     - Setup, hold and gating checks of the sign-off run on R29

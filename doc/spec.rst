@@ -601,12 +601,6 @@ Gated banks
      - 10, 32
      - ``arm`` or ``log_write``; ``arm`` or ``log_write`` with the busy
        count below its end
-   * - Elastic buffer
-     - Storage word
-     - clk_rx
-     - 16
-     - 20
-     - ``wr_valid`` with the write count at that word
    * - Stream decoder
      - CRC register
      - clk_rx
@@ -636,7 +630,11 @@ registers (5,681 flops), the decoder's input pipeline, the ring node's
 output shift register, the channels' delay markers and the orderer's drop
 counts. The word register at the elastic buffer's read side (load rate
 0.9995) and its write count (0.9996) load in nearly every cycle. The clock
-controllers' own flops make the clocks and are never gated.
+controllers' own flops make the clocks and are never gated. The elastic
+buffer's storage words (load rate 0.0625 each) stay ungated too: the words
+are one array written at a computed index, and with a process and a gate
+for each word synthesis reads the array as a memory of 16 write ports, which
+sign-off's RTL check cannot read.
 
 The banks of the slices (channel configuration, prefetch places, spacing
 counts, window counts, read index, last offset, fire vernier and mask, and
@@ -732,8 +730,19 @@ builder makes the trees from those taps to the gates, and from the H-tree's
 taps to everything else, so no H-tree tap has a gate below it. The branch
 delivers the clock early, and the balancing after the tree adds delay cells
 ahead of its taps as it does ahead of early H-tree taps, so that the gated
-flops arrive with the rest. The clk_evt limits of 4.5 ns of insertion and
-0.6 ns of skew at the slow corner hold with the gates in the tree.
+flops arrive with the rest. Those cells are chosen on placement estimates,
+and routing moves a tap by up to 0.3 ns, so a first ECO round measures each
+tap's mean arrival on the extracted layout, and gives delay cells to the
+taps that came out more than half a cell early and takes them from those
+that came out late, against the latest tap that has none to lose.
+
+The clk_evt limit of 0.6 ns of skew at the slow corner holds with the gates
+in the tree (0.591 ns in layout R29), but the 4.5 ns limit of insertion does
+not: R29 reaches 4.706 ns. The H-tree's own taps, with no gate below them and
+no delay cell to lose, already reach 4.54 ns once routed, against 4.406 ns in
+release 1.1, because the tree builder gives some of them local trees that run
+up to 770 um from the tap. This stays open (*R28 Clock trees with gated
+banks*).
 
 Floorplan and clocking
 ----------------------

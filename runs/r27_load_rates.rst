@@ -74,7 +74,7 @@ register's own name.
      - 20
      - 0.06247
      - 0.06248
-     - gated
+     - no: read as a memory
    * - Elastic buffer
      - ``u_ebuf.depth_low_q``
      - clk_evt

@@ -42,7 +42,7 @@ REGISTERS = {
 
 # Banks that release 1.2 gates, by register name
 GATED = [r'^u_orderer\.u_(fired|cut)_queue\.entry', r'^u_orderer\.(log_wdata_q|window_count_q|log_count_q|busy_q)',
-         r'^u_ebuf\.storage_q', r'^u_decoder\.crc_q', r'^u_ring\.(command|read_data|req_addr|req_wdata)']
+         r'^u_decoder\.crc_q', r'^u_ring\.(command|read_data|req_addr|req_wdata)']
 
 
 def decision(unit, kind, mean, highest):
@@ -52,6 +52,8 @@ def decision(unit, kind, mean, highest):
         return 'no: makes the clock'
     if highest >= 0.5:
         return 'no: loads in every cycle' if mean > 0.9999 else 'no: rate of one half or more'
+    if kind.startswith('u_ebuf.storage_q'):
+        return 'no: read as a memory'
     return 'no: under the H-tree (R28)'
 
 
