@@ -30,11 +30,6 @@ CTS_SETTINGS = \
   CTS_TRUNK_SPACING=1200 \
   CTS_TRUNK_LEVELS=6 \
   CTS_TRUNK_SHIFT=600 \
-  CTS_GATE_FLOPS=12 \
-  CTS_GATE_CELL=sky130_fd_sc_hd__sdlclkp_4 \
-  CTS_NEAR_MARGIN=0.25 \
-  CTS_TRUNK_WIDTH=1 \
-  CTS_TRUNK_WIDE_LEVELS=4 \
   CTS_CONTROLLER_BUFFER=sky130_fd_sc_hd__clkbuf_8 \
   CTS_TAP_DELAY_CELL=sky130_fd_sc_hd__clkbuf_4 \
   CTS_TAP_DELAY=0.34 \
@@ -71,12 +66,10 @@ ROUTE_SETTINGS = \
 # at 0.10 ns it downsized the scan_in[0] port buffer on its long wire and
 # broke the slew limit at the slow corner, which it does not see (run R19).
 FILL_CELLS := $(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))
-ECO_ROUNDS := clock:slow:$(BACKEND_SDC):clock:0 setup:slow:$(BACKEND_SDC):setup:0.25 hold:fast:$(BACKEND_SDC):hold:0.05 \
+ECO_ROUNDS := setup:slow:$(BACKEND_SDC):setup:0.25 hold:fast:$(BACKEND_SDC):hold:0.05 \
               capture:fast:constraints/capture.sdc:hold:0.10
 ECO_SETTINGS = \
   TIE_PADDING_TCL=flow/tie_padding.tcl \
-  CTS_TAP_DELAY_CELL=sky130_fd_sc_hd__clkbuf_4 \
-  CTS_TAP_DELAY=0.34 \
   ROUTE_LAYER_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" \
   ECO_ROUNDS="$(ECO_ROUNDS)"
 
@@ -102,7 +95,7 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 
 $(BUILD)/cts.hash:   HASHED = $(BUILD)/place.hash $(BUILD)/cts.settings flow/cts.tcl flow/post_cts.tcl flow/tie_padding.tcl $(SDC_FILES)
 $(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl flow/tie_padding.tcl
-$(BUILD)/eco.hash:   HASHED = $(BUILD)/route.hash $(BUILD)/eco.settings flow/eco.tcl flow/clock_balance.tcl flow/tie_padding.tcl flow/tie_check.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
+$(BUILD)/eco.hash:   HASHED = $(BUILD)/route.hash $(BUILD)/eco.settings flow/eco.tcl flow/tie_padding.tcl flow/tie_check.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
 $(BUILD)/final.hash: HASHED = $(BUILD)/eco.hash $(BUILD)/final.settings flow/fill_keepout.tcl flow/final.tcl scripts/extract_spef.tcl scripts/gds_pins.py
 
 $(BUILD)/cts.hash:   $(BUILD)/place.def $(BUILD)/cts.settings
@@ -473,10 +466,6 @@ check-cases: $(FINAL)/balaton_evr.def $(VIEW_CASE_FILES)
 	NETLIST=$(FINAL)/balaton_evr.v CHAINS=$(FAULTS)/scan_chains.txt WORK=$(FAULTS)/scan \
 	  SIM_FOUR_STATE="$(SIM_FOUR_STATE)" scripts/scan_flush.sh > $(FAULTS)/scan_flush.log 2>&1; \
 	$(call EXPECT_MISS,scan_flush); \
-	tests/cases/gate_test_enable_fault.sh $(FINAL)/balaton_evr.v $(FAULTS)/balaton_evr.gate_enable.v || status=1; \
-	NETLIST=$(FAULTS)/balaton_evr.gate_enable.v CHAINS=$(CHECKS)/scan_chains.txt WORK=$(FAULTS)/scan_gate_enable \
-	  SIM_FOUR_STATE="$(SIM_FOUR_STATE)" scripts/scan_flush.sh > $(FAULTS)/scan_flush_gate_enable.log 2>&1; \
-	$(call EXPECT_MISS,scan_flush on a gate's test enable); \
 	NETLIST=$(FINAL)/balaton_evr.v WORK=$(FAULTS)/xcheck SIM_FOUR_STATE="$(SIM_FOUR_STATE)" \
 	  scripts/xcheck.sh $$(cat tests/cases/xcheck_no_reset.plusargs) > $(FAULTS)/xcheck.log 2>&1; \
 	$(call EXPECT_MISS,xcheck); \

@@ -1,6 +1,6 @@
 # clk_evt trunk and the nets for the tree builder, before clock_tree_synthesis
 
-global block dbu trunk_cell trunk_nets trunk_cells macro_boxes core_box levels taps stage_width
+global block dbu trunk_cell trunk_nets trunk_cells macro_boxes core_box levels taps
 
 source $::env(TIE_PADDING_TCL)
 set block [ord::get_db_block]
@@ -91,27 +91,21 @@ proc clear_of_macros {x y} {
                [expr {max($core_y0, min($y, $core_y1 - [um 3]))}]]
 }
 
-# A trunk stage is stage_width cells side by side with their inputs and
-# their outputs joined, one cell of that many times the drive
-set stage_width 1
 proc trunk_buffer {name x y input {cell ""}} {
-  global block trunk_cell trunk_nets trunk_cells stage_width
+  global block trunk_cell trunk_nets trunk_cells
   if {$cell eq ""} {
     set cell $trunk_cell
   }
   lassign [clear_of_macros [expr {round($x)}] [expr {round($y)}]] x y
+  set buffer [odb::dbInst_create $block $cell "clk_evt_trunk_$name"]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
   set net [odb::dbNet_create $block "clk_evt_trunk_${name}_net"]
   $net setSigType CLOCK
-  for {set index 0} {$index < $stage_width} {incr index} {
-    set suffix [expr {$index == 0 ? "" : "_$index"}]
-    set buffer [odb::dbInst_create $block $cell "clk_evt_trunk_$name$suffix"]
-    $buffer setLocation [expr {round($x) + $index * [$cell getWidth]}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $input
-    [cell_output $buffer] connect $net
-    lappend trunk_cells $buffer
-  }
+  [cell_output $buffer] connect $net
   lappend trunk_nets $net
+  lappend trunk_cells $buffer
   return $net
 }
 
@@ -168,124 +162,6 @@ foreach {controller port} {u_clkctl_evt clk_evt u_clkctl_rx clk_rx} {
 }
 set_dont_touch $controller_buffers
 
-# Register bank clock gates
-# Each gate is to stand where the last buffer of its bank's branch would
-# stand and drive the bank's flops itself. A bank is therefore split by the
-# tiles of the trunk's taps, and within a tile into groups of at most
-# CTS_GATE_FLOPS flops that lie together, and every group gets its own copy
-# of the gate at its centre, with the same enable. A copy is a second
-# instance of the same cell on the same inputs.
-set root_net [output_net u_clkctl_evt.u_clock_or X]
-set gates {}
-set xs {}
-set ys {}
-foreach load [loads_of $root_net] {
-  set inst [$load getInst]
-  set box [$inst getBBox]
-  lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-  lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[regexp {__sdlclkp_} [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
-    lappend gates $inst
-  }
-}
-set grid_x0 [tcl::mathfunc::min {*}$xs]
-set grid_y0 [tcl::mathfunc::min {*}$ys]
-set columns [expr {1 << (($::env(CTS_TRUNK_LEVELS) + 1) / 2)}]
-set rows [expr {1 << ($::env(CTS_TRUNK_LEVELS) / 2)}]
-set tile_width [expr {max(1, ([tcl::mathfunc::max {*}$xs] - $grid_x0 + 1) / double($columns))}]
-set tile_height [expr {max(1, ([tcl::mathfunc::max {*}$ys] - $grid_y0 + 1) / double($rows))}]
-
-# Halves a group across its longer side until no part holds more than limit
-proc split_group {pins limit} {
-  if {[llength $pins] <= $limit} {
-    return [list $pins]
-  }
-  set points {}
-  foreach pin $pins {
-    set box [[$pin getInst] getBBox]
-    lappend points [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
-  set half [expr {$limit * (int(ceil([llength $pins] / double($limit))) / 2)}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [split_group [lrange $sorted $half end] $limit]]
-}
-
-proc place_at_centre {inst flops} {
-  set sum_x 0
-  set sum_y 0
-  foreach flop $flops {
-    set box [[$flop getInst] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set box [$inst getBBox]
-  $inst setLocation [expr {$sum_x / [llength $flops] - [$box getDX] / 2}] \
-    [expr {$sum_y / [llength $flops] - [$box getDY] / 2}]
-  $inst setPlacementStatus PLACED
-}
-
-set gate_copies 0
-set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
-foreach gate $gates {
-  $gate swapMaster $gate_master
-  set gated [[$gate findITerm GCLK] getNet]
-  array unset tile_flops
-  foreach flop [loads_of $gated] {
-    set box [[$flop getInst] getBBox]
-    set column [expr {int((([$box xMin] + [$box xMax]) / 2 - $grid_x0) / $tile_width)}]
-    set row [expr {int((([$box yMin] + [$box yMax]) / 2 - $grid_y0) / $tile_height)}]
-    lappend tile_flops([expr {min($column, $columns - 1)}],[expr {min($row, $rows - 1)}]) $flop
-  }
-  set groups {}
-  foreach key [array names tile_flops] {
-    set groups [concat $groups [split_group $tile_flops($key) $::env(CTS_GATE_FLOPS)]]
-  }
-
-  # The largest group keeps the gate
-  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
-  foreach flop [lindex $groups 0] {
-    if {[$flop getNet] ne $gated} {
-      error "clock tree: [[$flop getInst] getName] left its gate"
-    }
-  }
-  place_at_centre $gate [lindex $groups 0]
-  foreach group [lrange $groups 1 end] {
-    # The copy keeps the escapes of the hierarchical name, as the netlist writes it
-    set name "[$gate getName]_copy_$gate_copies"
-    set copy [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block "${name}_clock"]
-    $net setSigType CLOCK
-    [$copy findITerm GCLK] connect $net
-    foreach flop $group {
-      $flop disconnect
-      $flop connect $net
-    }
-    place_at_centre $copy $group
-    incr gate_copies
-  }
-}
-
-# Near branch
-# The clock enters beside the orderer, whose banks hold the clk_evt gates, and
-# the H-tree reaches the orderer's tiles only after its spine has run to the
-# centre of the die and back. The gates therefore get a branch of their own
-# from the trunk's root, which gives them the clock early enough to pay for
-# the gate's own delay, and no tap of the H-tree has a gate below it.
-set near_pins {}
-foreach load [loads_of $root_net] {
-  if {[regexp {__sdlclkp_} [[[$load getInst] getMaster] getName]]} {
-    lappend near_pins $load
-  }
-}
-
 # Sinks below the controller
 set root_net [output_net u_clkctl_evt.u_clock_or X]
 set sinks [loads_of $root_net]
@@ -334,9 +210,7 @@ if {[$trunk_cell findMTerm Y] ne "NULL" && $stages % 2 == 1} {
 }
 
 # Spine from the controller at the south edge to the centre of the sinks
-set stage_width $::env(CTS_TRUNK_WIDTH)
 set spine [trunk_buffer root $root_x $root_y $root_net $root_cell]
-set root_out $spine
 set spine [trunk_run spine $root_x $root_y $centre_x $centre_y $spine]
 
 # Nearest line to a nominal coordinate on which a run from low to high along
@@ -377,9 +251,7 @@ proc free_line {axis nominal low high} {
 set taps {}
 proc h_tree {name x y width height level input} {
   global taps levels
-  global stage_width
   if {$level == $levels} {
-    set stage_width 1
     set net [trunk_buffer tap_$name $x $y $input]
     lappend taps [list $net $x $y]
     return
@@ -396,7 +268,6 @@ proc h_tree {name x y width height level input} {
     set height [expr {$height / 2.0}]
   }
   foreach {side child_x child_y} $children {
-    set stage_width [expr {$level < $::env(CTS_TRUNK_WIDE_LEVELS) ? $::env(CTS_TRUNK_WIDTH) : 1}]
     set net [trunk_buffer drive_${name}$side $x $y $input]
     set net [trunk_run ${name}$side $x $y $child_x $child_y $net]
     h_tree ${name}$side $child_x $child_y $width $height [expr {$level + 1}] $net
@@ -404,13 +275,8 @@ proc h_tree {name x y width height level input} {
 }
 h_tree c $centre_x $centre_y [expr {$x_max - $x_min}] [expr {$y_max - $y_min}] 0 $spine
 
-# Sinks to the nearest tap. The gates still count in the extent of the
-# sinks above, so that the taps stand where they would without the branch.
+# Sinks to the nearest tap
 foreach sink $sinks x $xs y $ys {
-  if {$sink in $near_pins} {
-    $sink disconnect
-    continue
-  }
   set best ""
   foreach tap $taps {
     lassign $tap net tap_x tap_y
@@ -425,48 +291,6 @@ foreach sink $sinks x $xs y $ys {
 }
 $root_net setSigType CLOCK
 
-# Near taps, one for each tile of the trunk's grid that holds gates, each at
-# the end of a run of its own from a buffer beside the root, so that no run
-# loads another. A tap is an inverter where the run leaves the clock
-# inverted.
-if {[llength $near_pins] > 0} {
-  set inverted [expr {[$root_cell findMTerm Y] ne "NULL"}]
-  set buffer_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
-  set stage_width $::env(CTS_TRUNK_WIDTH)
-  set near_root [trunk_buffer near_root $root_x $root_y $root_out $buffer_master]
-  array unset near_tile
-  foreach pin $near_pins {
-    set box [[$pin getInst] getBBox]
-    set column [expr {min($columns - 1, int((([$box xMin] + [$box xMax]) / 2 - $grid_x0) / $tile_width))}]
-    set row [expr {min($rows - 1, int((([$box yMin] + [$box yMax]) / 2 - $grid_y0) / $tile_height))}]
-    lappend near_tile($column,$row) $pin
-  }
-  set index 0
-  foreach key [lsort [array names near_tile]] {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $near_tile($key) {
-      set box [[$pin getInst] getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set x [expr {$sum_x / [llength $near_tile($key)]}]
-    set y [expr {$sum_y / [llength $near_tile($key)]}]
-    set start [trunk_buffer near_${index}_drive $root_x $root_y $near_root $buffer_master]
-    set net [trunk_run near_$index $root_x $root_y $x $y $start]
-    set flips [expr {[run_pieces [expr {abs($x - $root_x) + abs($y - $root_y)}]] - 1}]
-    set master [expr {($inverted + $flips) % 2 ? $trunk_cell : $buffer_master}]
-    set stage_width 1
-    set net [trunk_buffer tap_near_$index $x $y $net $master]
-    set stage_width $::env(CTS_TRUNK_WIDTH)
-    foreach pin $near_tile($key) {
-      $pin connect $net
-    }
-    lappend taps [list $net $x $y]
-    incr index
-  }
-}
-
 # Taps that got no sink go, with the buffers that fed only them
 set removed 0
 set tap_nets {}
@@ -476,20 +300,13 @@ foreach tap $taps {
     lappend tap_nets $net
   }
   while {[llength [loads_of $net]] == 0} {
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      }
-    }
-    set input [[[lindex $drivers 0] findITerm A] getNet]
-    foreach driver $drivers {
-      odb::dbInst_destroy $driver
-      set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $driver]
-      incr removed
-    }
+    set driver [[$net getFirstOutput] getInst]
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
+    set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $driver]
     set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
+    incr removed
     set net $input
   }
 }
@@ -519,9 +336,9 @@ while {[llength $pending] > 0} {
   foreach load [loads_of $net] {
     set inst [$load getInst]
     if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
-      # A spare gate drives nothing, and a bank gate drives its group itself
+      # A spare gate drives nothing
       set gated [[$inst findITerm GCLK] getNet]
-      if {$gated ne "NULL" && [llength [loads_of $gated]] > $::env(CTS_GATE_FLOPS)} {
+      if {$gated ne "NULL"} {
         lappend pending $gated
       }
     }
@@ -531,4 +348,4 @@ while {[llength $pending] > 0} {
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets]
 puts [format "Clock tree: clk_evt trunk of %d buffers, %d taps for %d sinks, %d unused buffers removed" \
   [llength $trunk_cells] [llength $tap_nets] [llength $sinks] $removed]
-puts "Clock tree: [llength $tree_nets] nets for the tree builder, [llength $gates] clk_evt bank clock gates with $gate_copies copies"
+puts "Clock tree: [llength $tree_nets] nets for the tree builder"

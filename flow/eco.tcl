@@ -37,14 +37,9 @@ proc report_slack {label} {
 }
 report_slack before
 
-# Repair, routing and extraction again, by the hook of the tools, or the
-# clock's tap balance
+# Repair, routing and extraction again, by the hook of the tools
 remove_fillers
-if {$::env(ECO_KIND) eq "clock"} {
-  source [file join [file dirname [info script]] clock_balance.tcl]
-} else {
-  source $::env(ECO_REPAIR_TCL)
-}
+source $::env(ECO_REPAIR_TCL)
 
 # Long nets routed again can break the antenna rule again
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

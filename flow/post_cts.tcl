@@ -56,16 +56,9 @@ foreach pin [get_pins -hierarchical {*/CLK */clk0 */clk1}] {
 
 proc mean_arrival {sinks} {
   global pin_of
-  if {[llength $sinks] == 0} {
-    error "clock tree: a branch has no register clock pin"
-  }
   set sum 0.0
   foreach sink $sinks {
-    set arrival [get_property [dict get $pin_of $sink] arrival_max_rise]
-    if {$arrival eq "" || abs($arrival) > 1e6} {
-      error "clock tree: no clock edge reaches $sink"
-    }
-    set sum [expr {$sum + $arrival}]
+    set sum [expr {$sum + [get_property [dict get $pin_of $sink] arrival_max_rise]}]
   }
   return [expr {$sum / [llength $sinks]}]
 }
@@ -105,11 +98,8 @@ proc balance {label branches cell nominal tolerance} {
     }
     set inserted 0
     dict for {name branch} $branches {
-      lassign $branch iterm sinks margin
-      if {$margin eq ""} {
-        set margin 0
-      }
-      set mean [expr {[dict get $means $name] + $margin}]
+      lassign $branch iterm sinks
+      set mean [dict get $means $name]
       if {[dict exists $before $name]} {
         dict set step $name [expr {max(0.02, $mean - [dict get $before $name])}]
         dict unset before $name
@@ -149,21 +139,12 @@ proc balance {label branches cell nominal tolerance} {
   return $spread
 }
 
-# clk_evt taps, in functional mode, since their local trees differ in size.
-# The taps of the gates' own branch are aimed CTS_NEAR_MARGIN early, since
-# their long runs and the delay cells ahead of them slow down more than the
-# H-tree's once routed (R28).
+# clk_evt taps, in functional mode, since their local trees differ in size
 set branches [dict create]
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
   if {[string match clk_evt_trunk_tap_* $name]} {
-    set sinks [clock_sinks [[output_of $inst] getNet]]
-    if {[llength $sinks] == 0} {
-      puts "Clock tree: tap $name clocks no register"
-      continue
-    }
-    set margin [expr {[string match clk_evt_trunk_tap_near_* $name] ? $::env(CTS_NEAR_MARGIN) : 0}]
-    dict set branches $name [list [$inst findITerm A] $sinks $margin]
+    dict set branches $name [list [$inst findITerm A] [clock_sinks [[output_of $inst] getNet]]]
   }
 }
 set_mode 0 0

@@ -28,7 +28,6 @@ module evr_event_orderer #(
   output logic                  empty
 );
 
-
   function automatic int log2_up(input int value);
     int result;
     result = 0;
@@ -93,34 +92,22 @@ module evr_event_orderer #(
   logic        start_d2_q;
   logic        start_d3_q;
   logic [19:0] window_count_q;
-  logic        count_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_d1_q <= 1'b0;
-      start_d2_q <= 1'b0;
-      start_d3_q <= 1'b0;
+      start_d1_q     <= 1'b0;
+      start_d2_q     <= 1'b0;
+      start_d3_q     <= 1'b0;
+      window_count_q <= '1;
     end else begin
       start_d1_q <= window_start_in;
       start_d2_q <= start_d1_q;
       start_d3_q <= start_d2_q;
-    end
-  end
-
-  evr_clock_gate u_count_gate (
-    .clk         (clk),
-    .enable      (start_d2_q | ~&window_count_q),
-    .test_enable (1'b0),
-    .gated_clk   (count_clock)
-  );
-
-  always_ff @(posedge count_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      window_count_q <= '1;
-    end else if (start_d2_q) begin
-      window_count_q <= '0;
-    end else begin
-      window_count_q <= window_count_q + 20'd1;
+      if (start_d2_q) begin
+        window_count_q <= '0;
+      end else if (~&window_count_q) begin
+        window_count_q <= window_count_q + 20'd1;
+      end
     end
   end
 
@@ -198,16 +185,16 @@ module evr_event_orderer #(
     .TABLE_WIDTH  (CODE_WIDTH),
     .SHARED_WIDTH (18)
   ) u_fired_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .in_valid    (fired_valid),
-    .in_data     (fired_data),
-    .in_table    (sorted_code),
-    .in_shared   (offset_q),
-    .pop         (pop_fired),
-    .nonempty    (fired_ready),
-    .head        (fired_head),
-    .dropped     (fired_queue_drop)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (fired_valid),
+    .in_data   (fired_data),
+    .in_table  (sorted_code),
+    .in_shared (offset_q),
+    .pop       (pop_fired),
+    .nonempty  (fired_ready),
+    .head      (fired_head),
+    .dropped   (fired_queue_drop)
   );
 
   // Cut records per slice and their place in slice order
@@ -282,16 +269,16 @@ module evr_event_orderer #(
     .SHARED_WIDTH (19),
     .LANE_DEPTH   (8)
   ) u_cut_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .in_valid    (compact_valid),
-    .in_data     (compact_slice),
-    .in_table    (cut_mask_q),
-    .in_shared   (window_count_q[18:0]),
-    .pop         (pop_cut),
-    .nonempty    (cut_ready),
-    .head        (cut_head),
-    .dropped     (cut_queue_drop)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (compact_valid),
+    .in_data   (compact_slice),
+    .in_table  (cut_mask_q),
+    .in_shared (window_count_q[18:0]),
+    .pop       (pop_cut),
+    .nonempty  (cut_ready),
+    .head      (cut_head),
+    .dropped   (cut_queue_drop)
   );
 
   // Record formats
@@ -326,7 +313,6 @@ module evr_event_orderer #(
   logic [8:0]  log_addr_q;
   logic [63:0] log_wdata_q;
   logic        log_write;
-  logic        write_clock;
 
   assign pop_cut   = cut_ready;
   assign pop_fired = fired_ready & ~cut_ready;
@@ -334,26 +320,15 @@ module evr_event_orderer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      log_en_q <= 1'b0;
-    end else begin
-      log_en_q <= log_write;
-    end
-  end
-
-  evr_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (log_write),
-    .test_enable (1'b0),
-    .gated_clk   (write_clock)
-  );
-
-  always_ff @(posedge write_clock or negedge rst_n) begin
-    if (!rst_n) begin
+      log_en_q    <= 1'b0;
       log_addr_q  <= '0;
       log_wdata_q <= '0;
     end else begin
-      log_addr_q  <= log_count_q[8:0];
-      log_wdata_q <= pop_cut ? cut_record : fired_record;
+      log_en_q <= log_write;
+      if (log_write) begin
+        log_addr_q  <= log_count_q[8:0];
+        log_wdata_q <= pop_cut ? cut_record : fired_record;
+      end
     end
   end
 
@@ -365,11 +340,11 @@ module evr_event_orderer #(
   logic [15:0]              fired_drop_q;
   logic [15:0]              cut_drop_q;
   logic [31:0]              busy_q;
-  logic                     record_clock;
-  logic                     busy_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      log_count_q     <= '0;
+      busy_q          <= '0;
       fired_pending_q <= '0;
       cut_pending_q   <= '0;
       fired_drop_q    <= '0;
@@ -378,46 +353,20 @@ module evr_event_orderer #(
       fired_pending_q <= PENDING_WIDTH'(fired_queue_drop + 5'(pop_fired & log_count_q[9]));
       cut_pending_q   <= PENDING_WIDTH'(cut_queue_drop + 5'(pop_cut & log_count_q[9]));
       if (arm) begin
+        log_count_q  <= '0;
+        busy_q       <= '0;
         fired_drop_q <= '0;
         cut_drop_q   <= '0;
       end else begin
+        if (log_write) begin
+          log_count_q <= log_count_q + 10'd1;
+        end
+        if (log_write && ~&busy_q) begin
+          busy_q <= busy_q + 32'd1;
+        end
         fired_drop_q <= add_saturate(fired_drop_q, 5'(fired_pending_q));
         cut_drop_q   <= add_saturate(cut_drop_q, 5'(cut_pending_q));
       end
-    end
-  end
-
-  evr_clock_gate u_record_gate (
-    .clk         (clk),
-    .enable      (arm | log_write),
-    .test_enable (1'b0),
-    .gated_clk   (record_clock)
-  );
-
-  always_ff @(posedge record_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      log_count_q <= '0;
-    end else if (arm) begin
-      log_count_q <= '0;
-    end else begin
-      log_count_q <= log_count_q + 10'd1;
-    end
-  end
-
-  evr_clock_gate u_busy_gate (
-    .clk         (clk),
-    .enable      (arm | (log_write & ~&busy_q)),
-    .test_enable (1'b0),
-    .gated_clk   (busy_clock)
-  );
-
-  always_ff @(posedge busy_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      busy_q <= '0;
-    end else if (arm) begin
-      busy_q <= '0;
-    end else begin
-      busy_q <= busy_q + 32'd1;
     end
   end
 

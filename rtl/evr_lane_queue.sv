@@ -89,24 +89,13 @@ module evr_lane_queue #(
   end
 
   // Storage
-  // Each entry has a clock gate of its own, opened by a write of its lane at
-  // its row. Entries have no reset, because no entry is read before it is
-  // written.
-  logic [ENTRY_WIDTH-1:0] entry [DEPTH];
+  // Entries have no reset, because no entry is read before it is written.
+  logic [DEPTH-1:0][ENTRY_WIDTH-1:0] entry;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_column
-    for (genvar row = 0; row < LANE_DEPTH; row++) begin : g_row
-      logic entry_clock;
-
-      evr_clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (lane_write[lane] & (lane_row[lane] == ROW_BITS'(row))),
-        .test_enable (1'b0),
-        .gated_clk   (entry_clock)
-      );
-
-      always_ff @(posedge entry_clock) begin
-        entry[row * LANES + lane] <= {in_shared, lane_table[lane], lane_data[lane]};
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_write[lane]) begin
+        entry[{lane_row[lane], 4'(lane)}] <= {in_shared, lane_table[lane], lane_data[lane]};
       end
     end
   end

@@ -20,7 +20,6 @@ module evr_ring_node (
   input  logic        evt_alive
 );
 
-
   typedef enum logic [1:0] {
     FRAME_DROP,
     FRAME_PASS,
@@ -134,49 +133,21 @@ module evr_ring_node (
 
   assign capture = in_byte & ~req & ~ack_sync & ((mode == FRAME_CHECK) | (mode == FRAME_OWN));
 
-  logic command_clock;
-
-  evr_clock_gate u_command_gate (
-    .clk         (clk),
-    .enable      (capture & (position == 3'd1)),
-    .test_enable (1'b0),
-    .gated_clk   (command_clock)
-  );
-
-  always_ff @(posedge command_clock) begin
-    command   <= ring_in_data;
-    req_write <= ring_in_data == 8'h01;
-  end
-
-  // Address bytes, high byte first
-  for (genvar b = 0; b < 2; b++) begin : gen_addr_byte
-    logic addr_byte_clock;
-
-    evr_clock_gate u_addr_byte_gate (
-      .clk         (clk),
-      .enable      (capture & (position == 3'(2 + b))),
-      .test_enable (1'b0),
-      .gated_clk   (addr_byte_clock)
-    );
-
-    always_ff @(posedge addr_byte_clock) begin
-      req_addr[15 - 8 * b -: 8] <= ring_in_data;
-    end
-  end
-
-  // Data bytes, high byte first
-  for (genvar b = 0; b < 4; b++) begin : gen_wdata_byte
-    logic wdata_byte_clock;
-
-    evr_clock_gate u_wdata_byte_gate (
-      .clk         (clk),
-      .enable      (capture & (position == 3'(4 + b))),
-      .test_enable (1'b0),
-      .gated_clk   (wdata_byte_clock)
-    );
-
-    always_ff @(posedge wdata_byte_clock) begin
-      req_wdata[31 - 8 * b -: 8] <= ring_in_data;
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      case (position)
+        3'd1: begin
+          command   <= ring_in_data;
+          req_write <= ring_in_data == 8'h01;
+        end
+        3'd2: req_addr[15:8]   <= ring_in_data;
+        3'd3: req_addr[7:0]    <= ring_in_data;
+        3'd4: req_wdata[31:24] <= ring_in_data;
+        3'd5: req_wdata[23:16] <= ring_in_data;
+        3'd6: req_wdata[15:8]  <= ring_in_data;
+        3'd7: req_wdata[7:0]   <= ring_in_data;
+        default: ;
+      endcase
     end
   end
 
@@ -194,6 +165,8 @@ module evr_ring_node (
     if (!rst_n) begin
       node_state <= NODE_IDLE;
       req        <= 1'b0;
+      error      <= 1'b0;
+      read_data  <= '0;
       byte_count <= '0;
     end else begin
       case (node_state)
@@ -204,6 +177,8 @@ module evr_ring_node (
               req        <= 1'b1;
               node_state <= NODE_REQUEST;
             end else begin
+              error      <= 1'b1;
+              read_data  <= '0;
               node_state <= NODE_RESPOND;
             end
           end
@@ -211,9 +186,13 @@ module evr_ring_node (
         NODE_REQUEST: begin
           if (!alive_sync) begin
             req        <= 1'b0;
+            error      <= 1'b1;
+            read_data  <= '0;
             node_state <= NODE_RESPOND;
           end else if (ack_sync) begin
             req        <= 1'b0;
+            error      <= ack_error;
+            read_data  <= ack_rdata;
             node_state <= NODE_RESPOND;
           end
         end
@@ -225,34 +204,6 @@ module evr_ring_node (
         end
         default: node_state <= NODE_IDLE;
       endcase
-    end
-  end
-
-  // Response status and read data
-  // A refused or lost access responds with an error and zero data.
-  logic response_load;
-  logic response_clock;
-
-  assign response_load = ((node_state == NODE_IDLE) & frame_done & ~(alive_sync & command_known))
-                       | ((node_state == NODE_REQUEST) & (~alive_sync | ack_sync));
-
-  evr_clock_gate u_response_gate (
-    .clk         (clk),
-    .enable      (response_load),
-    .test_enable (1'b0),
-    .gated_clk   (response_clock)
-  );
-
-  always_ff @(posedge response_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      error     <= 1'b0;
-      read_data <= '0;
-    end else if ((node_state == NODE_REQUEST) && alive_sync) begin
-      error     <= ack_error;
-      read_data <= ack_rdata;
-    end else begin
-      error     <= 1'b1;
-      read_data <= '0;
     end
   end
 

@@ -14,7 +14,6 @@ module evr_stream_decoder (
   output logic [15:0] word_data
 );
 
-
   localparam logic [2:0] TAG_NONE      = 3'd0;
   localparam logic [2:0] TAG_EVENT     = 3'd1;
   localparam logic [2:0] TAG_TIMESTAMP = 3'd2;
@@ -198,33 +197,21 @@ module evr_stream_decoder (
   logic        out_valid_q;
   logic [2:0]  out_tag_q;
   logic [15:0] out_data_q;
-  logic        crc_clock;
 
   assign crc_match = (crc_q == frame_data_q);
 
-  evr_clock_gate u_crc_gate (
-    .clk         (clk),
-    .enable      (frame_init_q | frame_feed_q),
-    .test_enable (1'b0),
-    .gated_clk   (crc_clock)
-  );
-
-  always_ff @(posedge crc_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      crc_q <= 16'hFFFF;
-    end else if (frame_init_q) begin
-      crc_q <= window_type_q ? CRC_AFTER_WINDOW : CRC_AFTER_TIMESTAMP;
-    end else begin
-      crc_q <= crc_word(crc_q, frame_data_q);
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      crc_q       <= 16'hFFFF;
       out_valid_q <= 1'b0;
       out_tag_q   <= TAG_NONE;
       out_data_q  <= 16'd0;
     end else begin
+      if (frame_init_q) begin
+        crc_q <= window_type_q ? CRC_AFTER_WINDOW : CRC_AFTER_TIMESTAMP;
+      end else if (frame_feed_q) begin
+        crc_q <= crc_word(crc_q, frame_data_q);
+      end
       out_valid_q <= link_q;
       if (frame_check_q) begin
         out_tag_q  <= crc_match ? TAG_END : TAG_ERROR;

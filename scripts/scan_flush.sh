@@ -15,26 +15,14 @@ read -r -a plusargs <<< "$(awk '/^chain / {printf "+length%d=%d +inverted%d=%d "
 
 rm -rf "$WORK"
 mkdir -p "$WORK"
-
-# Bank clock gates
-# Every library clock gate outside the clock controllers gets its GATE pin
-# forced low for the whole run, so a chain shifts through a gate only where its
-# test enable carries scan_en.
-awk '$1 ~ /^sky130_fd_sc_hd__sdlclkp_/ && $2 !~ /^\\?u_clk(ctl|mux)_/ { print $2 }' "$NETLIST" > "$WORK/bank_gates.txt" \
-  || { echo "FAIL scan_flush: no list of bank clock gates from $NETLIST"; exit 1; }
-gates=$(wc -l < "$WORK/bank_gates.txt")
-[ "$gates" -gt 0 ] || { echo "FAIL scan_flush: $NETLIST has no bank clock gate"; exit 1; }
-awk -v low="1'b0" '{ printf "force dut.%s%s.GATE = %s;\n", $1, (substr($1, 1, 1) == "\\" ? " " : ""), low }' \
-  "$WORK/bank_gates.txt" > "$WORK/bank_gates.svh"
-
-printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= -DBANK_GATES_SHUT "+incdir+$(realpath "$WORK")" \
-  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" "$(realpath "$NETLIST")" "$bench" > "$WORK/files.f"
+printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" \
+  "$(realpath "$NETLIST")" "$bench" > "$WORK/files.f"
 
 # shellcheck disable=SC2086
 $SIM_FOUR_STATE -f "$WORK/files.f" --top scan_flush_tb "${plusargs[@]}" > "$WORK/run.log" 2>&1 || true
 grep "^chain " "$WORK/run.log" || true
 if grep -q "^SCAN PASS" "$WORK/run.log"; then
-  echo "PASS scan_flush: 16 chains shift $(awk '/^chain / {sum += $3} END {print sum}' "$CHAINS") flops in shift mode with $gates bank clock gates held shut"
+  echo "PASS scan_flush: 16 chains shift $(awk '/^chain / {sum += $3} END {print sum}' "$CHAINS") flops in shift mode"
 else
   grep "FAIL\|rror" "$WORK/run.log" | head -5 || true
   echo "FAIL scan_flush: see $WORK/run.log"

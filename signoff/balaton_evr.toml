@@ -142,28 +142,3 @@ reason = "The node state has three values in two bits, and only reset and the th
 [[fault]]
 patch = "tests/faults/slice_select_late.patch"
 fails = "bench"
-
-# Clock gate enables stuck open and stuck shut, one pair for each gated unit
-[[fault]]
-patch = "tests/faults/orderer_gate_open.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/orderer_gate_shut.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/decoder_crc_gate_open.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/decoder_crc_gate_shut.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/ring_gate_open.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/ring_gate_shut.patch"
-fails = "bench"

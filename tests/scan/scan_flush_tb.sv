@@ -46,13 +46,6 @@ module scan_flush_tb;
     .scan_out       (scan_out)
   );
 
-  // Bank clock gates held shut, from the list that the script writes
-`ifdef BANK_GATES_SHUT
-  initial begin
-`include "bank_gates.svh"
-  end
-`endif
-
   // Chain lengths and inversions as the layout has them (+length3=1801)
   int length [CHAINS];
   bit inverted [CHAINS];
