@@ -15,7 +15,9 @@ R4-5. That arrangement was not adopted, and the fixes of R4-1 to R4-3 stand
 in its flow (commit a1f0e3f). A fifth review looked at the clock gating plan
 of release 1.2 before its RTL was written and added R5-1 to R5-6, the
 building of it added R5-7 and R5-8, and a review of the changed plan added
-R5-9 and R5-10. The test or run in the last column is
+R5-9 and R5-10. The gating was not adopted, since its layout did not close,
+and its fixes stand in the gated RTL and flow of commits f705594 to 611028f,
+where the runs in the last column were made. The test or run in the last column is
 the one that shows the fix.
 
 First review

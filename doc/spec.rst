@@ -539,210 +539,33 @@ in clk_evt. No chain crosses a domain or ends on a synchronizer's first stage.
 Clock gating
 ------------
 
-Registers that hold their value in most cycles get their clock through a
-library clock gate, so that their clock pins and the clock wiring below the
-gate are idle while they hold. A bank is the flops that the RTL loads under
-one enable, and each gated bank has a gate of its own: the kit's integrated
-clock gate with test enable (sky130_fd_sc_hd__sdlclkp_4) behind the
-clock-gate wrapper ``evr_clock_gate``, instantiated in the RTL and never
-inserted by synthesis. The gate's enable is the condition under which the
-released RTL assigned the bank, including any earlier branch that leaves it
-unassigned. The bank's flops then load their new value on every gated edge,
-and the hold multiplexer or enable flop goes.
+This design gates no register bank. A register with a load enable holds its
+value through a hold multiplexer or an enable flop, and every flop is
+clocked in every cycle, which is where most of the block's power goes: in
+release 1.1 the registers' clock pins take 136 mW and the clock tree 72 mW of
+343 mW. *R27 Register bank load rates* measures how often each bank loads in
+the sustained workload: every bank with an enable loads in under 7% of its
+cycles, and the orderer's 256 queue entries (9,600 flops) in under 0.01%.
 
-The load rate of a bank is the share of its clock's cycles in which its
-enable is high in the sustained workload, the testbench run that gives
-sign-off's power activity. *R27 Register bank load rates* measures it for
-every bank of eight or more flops of the released RTL. The workload fires
-864 entries in 94,715 cycles, so every bank with an enable loads in under 7%
-of its cycles, and most in under 0.1%.
+Gating those banks with the kit's clock gate behind ``evr_clock_gate`` was
+planned, reviewed and built for release 1.2, and is not in this design. The
+gated RTL and its layout flow stand in commits f705594 to 611028f. Its best
+layouts did not close:
 
-Gated banks
-~~~~~~~~~~~
+* The clk_evt tree reached 4.6 to 4.8 ns of insertion at the slow corner,
+  against the 4.5 ns limit. A gate adds 0.35 to 0.5 ns to its branch, and
+  even with the orderer's gates on a branch of their own from the trunk's
+  root, the H-tree's own taps came out later than in release 1.1 once routed.
+* A gate copied for a group of 12 flops that lie up to 240 um apart drives
+  its flops with up to 373 ps of slew at the typical corner, against 150 ps.
+* The RTL-to-netlist proof found no partner for the latches of the gate
+  copies and gave no answer.
+* Sign-off's RTL check reads the queue storage, written entry by entry from
+  128 gated processes, as a memory that it cannot read.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Bank
-     - Clock
-     - Gates
-     - Flops each
-     - Enable
-   * - Orderer
-     - Fired queue entry
-     - clk_evt
-     - 128
-     - 44
-     - ``lane_write`` of the entry's lane, and the lane's row equal to the
-       entry's row
-   * - Orderer
-     - Cut queue entry
-     - clk_evt
-     - 128
-     - 31
-     - As for the fired queue
-   * - Orderer
-     - Log write address and data
-     - clk_evt
-     - 1
-     - 73
-     - ``log_write``
-   * - Orderer
-     - Window count
-     - clk_evt
-     - 1
-     - 20
-     - The delayed window start, or a count below its end
-   * - Orderer
-     - Record count, busy count
-     - clk_evt
-     - 2
-     - 10, 32
-     - ``arm`` or ``log_write``; ``arm`` or ``log_write`` with the busy
-       count below its end
-   * - Stream decoder
-     - CRC register
-     - clk_rx
-     - 1
-     - 16
-     - The start or a word of a framed message
-   * - Ring node
-     - Command, address bytes, data bytes
-     - clk_ring
-     - 7
-     - 9, 8, 8
-     - The byte's place in an own frame that is captured while no request
-       is open
-   * - Ring node
-     - Response data and error
-     - clk_ring
-     - 1
-     - 33
-     - A refused or unknown command in the idle state, or the end of a
-       request
-
-Banks that stay ungated
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Banks without an enable load in every cycle: the sort network's stage
-registers (5,681 flops), the decoder's input pipeline, the ring node's
-output shift register, the channels' delay markers and the orderer's drop
-counts. The word register at the elastic buffer's read side (load rate
-0.9995) and its write count (0.9996) load in nearly every cycle. The clock
-controllers' own flops make the clocks and are never gated. The elastic
-buffer's storage words (load rate 0.0625 each) stay ungated too: the words
-are one array written at a computed index, and with a process and a gate
-for each word synthesis reads the array as a memory of 16 write ports, which
-sign-off's RTL check cannot read.
-
-The banks of the slices (channel configuration, prefetch places, spacing
-counts, window counts, read index, last offset, fire vernier and mask, and
-the SRAM read captures), of the trigger channels (code store and width
-count), of the register file, the timebase, the elastic buffer's read side
-and the log SRAMs' read capture have enables and low load rates, but stay
-ungated because of the clk_evt tree. They sit under taps of the trunk's
-H-tree, which all receive the clock within about 0.3 ns of the latest tap,
-and a gate adds its own delay of 0.35 to 0.5 ns at the slow corner to its
-branch. With these banks gated the trial trees of *R28 Clock trees with
-gated banks* reached 4.60 to 5.5 ns of insertion at the placement
-estimate, against the 4.5 ns limit and the 4.35 ns of release 1.1. The
-orderer can be gated because it sits beside the clock's entry, where the
-layout gives its gates a branch of their own (below). In those trials a tap
-of the H-tree with gates below it also had its SRAM clock pins and ungated
-flops padded by the tree builder with chains of small buffers, which grew
-by 0.4 ns once routed.
-
-Test enable and reset
-~~~~~~~~~~~~~~~~~~~~~
-
-The RTL ties every bank gate's test enable low, because the RTL has no scan:
-its shift mode runs the function on scan_clk, and a transparent gate there
-would load the banks with their next state in every scan_clk cycle. The
-layout joins the test enable (SCE) of every bank gate to scan_en when it
-swaps the flops for scan flops, as it joins their scan enables. In the
-netlist the test enable is therefore 0 in functional mode, so the gate
-follows its enable. It is 1 in shift mode, so every gate is open and every
-flop of every chain shifts on scan_clk whatever its enable. In capture mode
-it is 0 again, so the launch and capture pulses load a bank only when its
-enable is high, exactly as in functional operation, and the capture also
-tests the enable logic. scan_en reaches every test pin within 30 ns of its
-port, as it reaches the flops. The clock controllers' gates keep their test
-enables tied low.
-
-A gate follows only its bank's enable, also while its reset is asserted.
-The reset acts without a clock, so a gated bank with a reset is cleared as
-before. The latch of a gate holds an unknown value from power-up to the
-first low phase of its clock, and every reset's minimum length spans
-several cycles of its clock, so all latches hold their enables before the
-first edge after reset. In that cycle a bank loads exactly when its enable
-is high, as it did before gating. A change of mode moves scan_en and the
-clock mux, and a gate's latch passes a change only while its clock is low,
-so it gives no partial pulse.
-
-A two-state simulation that starts with a reset already low has no reset
-edge, so there a gated bank keeps its start value until its enable first
-rises, where an ungated one is cleared by the clock edges in reset. This
-holds no output wrong: the window count's enable is high whenever the count
-is not all ones, the log write register and the ring response are loaded
-before they are used, the CRC is loaded with a constant at each message
-start, and the record and busy counts are cleared by ARM before a shot.
-Only a read of LOG_COUNT or LOG_BUSY before the first ARM shows the start
-value in such a simulation. Opening the gates in reset would avoid it, but
-it put the synchronized resets' tree on every gate's enable, where the
-gating check failed by 1.4 ns at the slow corner (*R28 Clock trees with
-gated banks*).
-
-Timing of the enables
-~~~~~~~~~~~~~~~~~~~~~
-
-The latch of a gate is transparent while its clock is low, so an enable only
-has to settle before the rising edge at the gate's own clock pin. That pin is
-earlier than the bank's flops by the gate's delay, 0.35 to 0.5 ns at the
-slow corner, so an enable gets the period less the uncertainty, the gate's
-setup (0.26 to 0.43 ns) and that advance. Every enable is a register or
-shallow logic of registers in the same domain, except the ring node's,
-which also takes ``ring_in_valid`` and ``ring_in_data`` from their ports,
-as before, within the ring's 16 ns input budget of a 40 ns period. The
-deepest clk_evt enable is the queue entry's, from the sort network's output
-register and the write pointer through the lane rotation and the row
-compare.
-
-Gates in the clock tree
-~~~~~~~~~~~~~~~~~~~~~~~
-
-A gate stands where the last buffer of its bank's branch would stand and
-drives its flops itself. The flops of one queue entry are spread across the
-queue in bit order, so the layout copies each gate: a bank is split by the
-tiles of the trunk's taps, and within a tile into groups of at most 12 flops
-that lie together, and each group gets a copy of the gate at its centre,
-with the same enable, test enable and clock.
-
-All clk_evt gates are the orderer's, which sits beside the clock's entry at
-the south-east, while the trunk's H-tree reaches the orderer's tiles only
-after its spine has run to the centre of the die and back. The gates
-therefore get a branch of their own from the trunk's root buffer: one tap
-for each tile that holds gates, at the end of a run of repeaters that starts
-with a buffer of its own beside the root. The gates still count in the
-extent of the sinks from which the H-tree is laid out, so that its taps
-stand where they stood without the branch. The tree
-builder makes the trees from those taps to the gates, and from the H-tree's
-taps to everything else, so no H-tree tap has a gate below it. The branch
-delivers the clock early, and the balancing after the tree adds delay cells
-ahead of its taps as it does ahead of early H-tree taps, so that the gated
-flops arrive with the rest. Those cells are chosen on placement estimates,
-and routing moves a tap by up to 0.3 ns, so a first ECO round measures each
-tap's mean arrival on the extracted layout, and gives delay cells to the
-taps that came out more than half a cell early and takes them from those
-that came out late, against the latest tap that has none to lose.
-
-The clk_evt limit of 0.6 ns of skew at the slow corner holds with the gates
-in the tree (0.591 ns in layout R29), but the 4.5 ns limit of insertion does
-not: R29 reaches 4.706 ns. The H-tree's own taps, with no gate below them and
-no delay cell to lose, already reach 4.54 ns once routed, against 4.406 ns in
-release 1.1, because the tree builder gives some of them local trees that run
-up to 770 um from the tap. This stays open (*R28 Clock trees with gated
-banks*).
+*R28 Clock trees with gated banks* and *R29 Layout of the gated design*
+record the trials and their causes, and the fifth review in *BALATON-EVR
+design review* the faults found in the plan.
 
 Floorplan and clocking
 ----------------------
