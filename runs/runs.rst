@@ -248,6 +248,45 @@ markers.
      - 0 router, 0 deck
      - 6.80 mm2
      - Clean checkout, floorplan of release 1.0; release 1.1
+   * - R27
+     - RTL of release 1.1, workload
+     -
+     -
+     -
+     -
+     -
+     -
+     - Load rate of every register bank; not a layout
+   * - R28a to R28q
+     - Clock tree (gated RTL)
+     -
+     -
+     -
+     -
+     -
+     - 6.80 mm2
+     - Trial trees with gated banks, latest clk_evt pin 4.35 to 6.6 ns at
+       the placement estimate
+   * - R29a
+     - GDS, full sign-off
+     - met (ss)
+     - 0
+     - -0.006 ns (ff, scan)
+     - 0 after detailed route
+     - 0 router, 0 deck
+     - 6.80 mm2
+     - Gated orderer, clk_evt insertion 4.706 ns; parasitics, clocks,
+       electrical, rtl failed; not adopted
+   * - R29b
+     - Final layout, partial sign-off
+     - -0.780 ns (ss)
+     - -0.96 ns
+     - +0.106 ns (ff)
+     - 0 after detailed route
+     - 0 router
+     - 6.80 mm2
+     - Power 282.8 mW; clk_evt insertion 4.837 ns, clock slew failed; not
+       adopted
 
 runs/signoff.csv holds the main figures of the sign-off run on R26, as
 ``signoff run --record`` wrote them, in place of R20's. Sign-off's record
