@@ -151,7 +151,7 @@ everything.
      - RO
      - [1:0] state (0 idle, 1 armed, 2 open, 3 closed), [2] link up,
        [3] elastic buffer running, [4] log full, [5] announced,
-       [6] orderer empty
+       [6] orderer empty, [7] permit down in shot (from release 1.3)
    * - 0x0003
      - SHOT
      - RO
@@ -217,6 +217,53 @@ everything.
      - LOG_HI i
      - RO
      - Bits 63 to 32 of log record i
+
+Permit down in shot
+~~~~~~~~~~~~~~~~~~~
+
+STATUS[7] is present from release 1.3 and reads 0 in earlier releases.
+Software polls it after a shot, instead of reading the whole log, to learn
+whether a permit went down while the shot could fire. The rule is given per
+clk_evt cycle, with the state as STATUS[1:0] shows it and the permits as
+PERMIT shows them (the synchronized permits):
+
+* The bit is 1 from the cycle after any cycle in which the state is armed or
+  open and at least one bit of PERMIT is 0.
+* It holds through closed and idle and across DISARM.
+* An accepted ARM clears it in the first armed cycle, the first cycle in
+  which STATUS[1:0] reads armed. LOG_COUNT, LOG_DROP and LOG_BUSY are
+  cleared at the end of that same cycle. The bit reads 0 from the next
+  cycle, unless a bit of PERMIT is 0 in that first armed cycle. The set then
+  wins, and the bit stays 1.
+* evt_rst_n clears it.
+
+In the first armed cycle itself the bit still reads the previous shot's
+value. ORDER_ERR, also marked "shot", clears one and two cycles later and
+has no part in the rule. A permit that is down at the pin when ARM is
+written therefore leaves the bit at 1 for the new shot. A permit low at its
+pin for less than one clk_evt period can be missed, as it can by the
+decisions. The bit is read with the latency of the other STATUS bits, and
+STATUS[31:8] reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PERMIT low in (A is the first armed cycle)
+     - STATUS[7] in A
+     - in A + 1
+     - in A + 2
+   * - A - 1 only (state idle or closed)
+     - previous value
+     - 0
+     - 0
+   * - A only
+     - previous value
+     - 1
+     - 1
+   * - A + 1 only
+     - previous value
+     - 0
+     - 1
 
 A write to a read-only register, an address that is not listed, and an access
 that the table below refuses all answer with the error bit, change nothing

@@ -315,6 +315,15 @@ the last pulse that can still start, is therefore the synchronizer depth plus
 one cycle: at most 3 cycles (27.3 ns). A pulse decided before the fall reaches
 the output check is cut, which the bench checks against the log.
 
+From release 1.3 the register file also keeps STATUS[7], permit down in shot.
+It is set after any armed or open cycle in which a synchronized permit (the
+value that PERMIT reads) is low, and holds until the next accepted ARM clears
+it in the first armed cycle, where the shot's log counters clear. A permit
+low in that cycle sets it again, since the set wins. evt_rst_n clears it.
+*BALATON-EVR interface* gives the cycles exactly. The register file takes
+the permits at the synchronizer's output, as PERMIT does, so the bit follows
+the same synchronizer delay as the output checks.
+
 Event orderer and shot log
 --------------------------
 
