@@ -479,7 +479,8 @@ check-cases: $(FINAL)/balaton_evr.def $(VIEW_CASE_FILES)
 	exit $$status
 
 # Sign-off: the whole build from the checkout, the sign-off command, our checks
-# of the layout and of the views, the latter against this run's report
+# of the layout and of the views, the latter against this run's report, then
+# the same for the ECO of release 1.3
 SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
@@ -488,4 +489,9 @@ signoff: gds
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-cases || status=1; \
 	$(MAKE) --no-print-directory density || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
+
+# Release 1.3, the ECO on this layout
+include flow/eco.mk
