@@ -691,6 +691,81 @@ and an index (``spare_band_056_mux2_0``), and the tie nets are
 repair removes them. The flops and clock gates are left free, because the
 tree builder refuses a dont_touch sink.
 
+The first ECO (release 1.3) found three faults in this plan, which the next
+layout corrects:
+
+* The middle group is the middle one in name order, so a region's flops
+  stand wherever that name falls. The south band's flops fell on
+  u_interlock's decision registers in the channel band, at (880, 1994) um,
+  2.35 mm from the register file that they were meant for, with no spare
+  between them. A south-band register cannot be made from them (run R30).
+  The next layout gives every group of the south band and of the orderer
+  strip two scan flops (sdfrtp_1) of its own, so that a spliced register
+  needs no mux and stands beside the logic that it serves.
+* Held met1 of other nets covers the pins of some spares, which the
+  router then cannot reach without moving those wires. Of the 80 gates of
+  the south band's eight groups within 400 um of the register file, 10 had
+  no open pin (run R30). The next layout places a met1 routing blockage
+  over each spare group, which an ECO removes before it routes, so that
+  every pin stays open.
+* A small cell of the design can drive no more than a few microns to a
+  spare. The register file's readback took a new mux in free sites beside
+  its o22ai_1, since the nearest spare mux was 50 um away (0.54 ns of slew
+  at the slow corner). Groups are spread by area, so the register file, the
+  densest logic of the south band, has only two groups within 150 um of its
+  readback. The next layout gives the south band one group for every
+  5,000 um2 of its logic, and places them on a grid over it.
+
+Release 1.3
+-----------
+
+Release 1.3 adds STATUS[7], permit down in shot, as an ECO on release 1.1's
+routed layout, as a production block takes a late change. rtl/, tb/, model/,
+constraints/ and flow/ stay as release 1.1 has them, so make rebuilds that
+layout first. The RTL, model and testbench change is the patch
+``eco/release_1_3.patch``, which make applies to a copy of the sources under
+``build/eco1/src`` and synthesizes again, so that the proofs have the new
+register. ``make eco`` then runs ``flow/eco_status.tcl`` and
+``flow/eco_route.tcl`` on release 1.1's final database.
+
+The change is 21 spare gates, a new scan flop for the register and a new mux
+for the readback:
+
+* The register file's readback is found by query: the buffer ahead of
+  csr_read[7]'s D pin. Its input, csr_word[csr_index][7], is 0 at index 2,
+  so a mux in front of the buffer picks permit_down when csr_index is 2 and
+  passes the old data otherwise.
+* Every input of the new logic is a register of the design, taken at the
+  register's Q net or at a copy one to three buffers or inverters behind it,
+  whichever passes nearest to the gate, with a small driver or a met4 wire
+  counted against it. Such a net only gains a pin and keeps its wire.
+* The gates are placed together on the south band's spares within 400 um of
+  the readback that have open pins, by annealing on the length of each net
+  weighted by its driver: a nor2_2 may drive a third of what a buf_2
+  drives, about 220 um at 0.45 ns of slew at the slow corner. Buffers after
+  the weak gates carry the long nets. The spares used lie in the south
+  band's groups 000, 001, 002, 004 and 009.
+* The register is a new sdfrtp_2 named as synthesis names the RTL register
+  (``u_regfile.permit_down$_DFFE_PP0P_``), so that the proofs pair it. Its
+  clock, reset and scan enable come from the nets of the nearest register
+  file flop, a leaf of each tree, and it is spliced into a clk_evt chain
+  between the two neighbouring flops where the detour is least.
+* New cells take the nearest run of fill cells that is wide enough and over
+  which no held met1 lies (a small cell needs only open pins), and what is
+  left of the last fill cell is filled again.
+
+Only the 49 changed nets are routed. Every other net's wire is set aside
+during the route and stands in as fixed special wiring of the same shapes,
+so the router cannot move it, and goes back unchanged afterwards. Changed
+nets are kept to met1-met3, and antenna faults are mended with metal alone,
+so met4, via3, met5 and via4 do not change at all. The two new cells and
+the fill around them change the base layers at two places.
+
+The south band's own spare flops stand 2.35 mm away in the channel band, and
+a register made from one missed setup by 2.94 ns at the slow corner, with
+5.36 ns of slew against 0.5 ns (run R30). The correction of the spare plan
+is given under Spare cells.
+
 RTL freeze
 ----------
 

@@ -19,16 +19,16 @@ ECO_ROUTE_TCL := tools/eco_route_nets.tcl
 ECO1_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tests/*.sv)) design.json
 ECO1_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) -o $(ECO1_FINAL)/balaton_evr.def
 
-# The new register's logic comes from spares within ECO_SPARE_REACH um of the
-# register file readback, in the south band and in the groups of the other
-# clk_evt regions that stand there. The register is a new scan flop in free
-# sites (ECO1_FLOP=new), since the south band's spare flops stand 2.35 mm away
-# in the channel band (ECO1_FLOP=spare repeats that trial, run R30).
+# The new register's logic comes from the south band's spares within
+# ECO_SPARE_REACH um of the register file readback. The register is a new
+# scan flop in free sites (ECO1_FLOP=new), since the south band's spare flops
+# stand 2.35 mm away in the channel band (ECO1_FLOP=spare repeats that trial,
+# run R30).
 ECO1_FLOP   ?= new
-ECO1_SETTINGS = ECO_FLOP=$(ECO1_FLOP) ECO_FLOP_REGION=south ECO_SPARE_REGION="(south|orderer|band)" ECO_SPARE_REACH=400 \
+ECO1_SETTINGS = ECO_FLOP=$(ECO1_FLOP) ECO_FLOP_REGION=south ECO_SPARE_REGION=south ECO_SPARE_REACH=400 \
                ECO_ADJUST_MET1=0.2 ECO_ADJUST_MET2=0.2 ECO_ADJUST_MET3=0.1
 
-.PHONY: eco1-src eco1-synth eco1-gds eco1-views eco1-checks eco1-signoff gds-xor
+.PHONY: eco1-src eco1-synth eco1-gds eco1-views eco1-checks eco1-signoff eco1-equiv eco1-pictures gds-xor
 
 $(ECO1_DIR)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -82,6 +82,9 @@ $(ECO1_DIR)/eco.hash: HASHED = $(BUILD)/final.hash $(ECO1_DIR)/synth/balaton_evr
                               flow/eco_status.tcl flow/eco_route.tcl $(ECO_ROUTE_TCL) flow/final.tcl scripts/extract_spef.tcl
 $(ECO1_DIR)/eco.hash: $(FINAL)/balaton_evr.def $(ECO1_DIR)/synth/balaton_evr.v $(ECO1_DIR)/eco.settings
 
+# The back end's own targets, run on the ECO with BUILD=$(ECO1_BUILD), take
+# the ECO's DEF as made
+ifneq ($(BUILD),$(ECO1_BUILD))
 $(ECO1_FINAL)/balaton_evr.def: $(ECO1_DIR)/eco.hash $(BUILD)/lib/$(SRAM).lef
 	@mkdir -p $(ECO1_FINAL) $(ECO1_RESULTS) $(ECO1_BUILD)/synth $(ECO1_BUILD)/eco \
 	  $(subst /results/,/logs/,$(ECO1_RESULTS)) $(subst /results/,/reports/,$(ECO1_RESULTS))
@@ -118,6 +121,7 @@ $(ECO1_FINAL)/balaton_evr.def: $(ECO1_DIR)/eco.hash $(BUILD)/lib/$(SRAM).lef
 	  $(call PNR_RUN,flow/final.tcl) > $(ECO1_FINAL)/final.log 2>&1 || { tail -20 $(ECO1_FINAL)/final.log; exit 1; }
 	cat $(ECO1_FINAL)/timing_summary.txt
 	cp $(ECO1_BUILD)/final.def $@
+endif
 
 # GDS, views and our own checks of the ECO layout, by the back end's targets
 eco1-gds: $(ECO1_FINAL)/balaton_evr.def
@@ -158,3 +162,17 @@ gds-xor: $(FINAL)/balaton_evr.gds $(ECO1_FINAL)/balaton_evr.gds
 # Sign-off of the ECO with its own configuration
 eco1-signoff: eco1-gds
 	signoff run signoff/balaton_evr_eco1.toml $(SIGNOFF_ARGS) -D build=$(ECO1_BUILD)
+
+# Proof that the ECO netlist equals the patched RTL, as make equiv proves the
+# release's last netlist
+eco1-equiv: $(ECO1_FINAL)/balaton_evr.def
+	$(ECO1_MAKE) RTL_FILES="$(ECO1_RTL)" EQUIV_NETLIST=$(ECO1_FINAL)/balaton_evr.v equiv
+
+# Pictures: the whole ECO layout, and a close-up of the changed nets, copied
+# by hand to doc/ and runs/
+eco1-pictures: $(ECO1_FINAL)/balaton_evr.def
+	$(ECO1_MAKE) picture
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(ECO1_FINAL)/balaton_evr.def ECO_NETS=$(ECO1_BUILD)/eco/nets.txt \
+	  PICTURE=$(ECO1_FINAL)/eco_nets.png QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/eco_picture.tcl > $(ECO1_FINAL)/eco_picture.log 2>&1 \
+	  || { tail -20 $(ECO1_FINAL)/eco_picture.log; exit 1; }

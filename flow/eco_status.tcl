@@ -896,6 +896,9 @@ foreach inst $used_gates {
   $inst setDoNotTouch 1
 }
 
+# Supply pins of the new cells and fill
+global_connect
+
 # Wires of nets that lost a pin go, and every changed net is listed
 foreach name [array names unwired] {
   set wire [$unwired($name) getWire]

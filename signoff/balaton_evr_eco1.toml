@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 51
+max = 49
 
 # Modes, functional first
 [[mode]]
