@@ -79,7 +79,8 @@ $(ECO1_DIR)/eco.settings: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_DIR)/eco.hash: HASHED = $(BUILD)/final.hash $(ECO1_DIR)/synth/balaton_evr.v $(ECO1_DIR)/eco.settings \
-                              flow/eco_status.tcl flow/eco_route.tcl $(ECO_ROUTE_TCL) flow/final.tcl scripts/extract_spef.tcl
+                              flow/eco_status.tcl flow/eco_route.tcl $(ECO_ROUTE_TCL) flow/eco_def.tcl flow/final.tcl \
+                              scripts/extract_spef.tcl
 $(ECO1_DIR)/eco.hash: $(FINAL)/balaton_evr.def $(ECO1_DIR)/synth/balaton_evr.v $(ECO1_DIR)/eco.settings
 
 # The back end's own targets, run on the ECO with BUILD=$(ECO1_BUILD), take
@@ -102,7 +103,7 @@ $(ECO1_FINAL)/balaton_evr.def: $(ECO1_DIR)/eco.hash $(BUILD)/lib/$(SRAM).lef
 	grep "^ECO route" $(ECO1_BUILD)/eco/route.log
 	grep "Number of violations" $(ECO1_BUILD)/eco/route.log | tail -1 | grep -q "= 0\.$$" \
 	  || { echo "FAIL router violations in $(ECO1_BUILD)/eco/route.log"; exit 1; }
-	STAGE_DB=$(ECO1_BUILD)/final.odb STAGE_DEF=$(ECO1_BUILD)/final.def $(call PNR_RUN,flow/save_def.tcl) \
+	STAGE_DB=$(ECO1_BUILD)/final.odb STAGE_DEF=$(ECO1_BUILD)/final.def $(call PNR_RUN,flow/eco_def.tcl) \
 	  > $(ECO1_BUILD)/final.def.log 2>&1 || { tail -20 $(ECO1_BUILD)/final.def.log; exit 1; }
 	STAGE_DB=$(ECO1_BUILD)/final.odb NETLIST=$(ECO1_FINAL)/balaton_evr.v $(call PNR_RUN,scripts/write_netlist.tcl) \
 	  > $(ECO1_FINAL)/netlist.log 2>&1 || { tail -5 $(ECO1_FINAL)/netlist.log; exit 1; }

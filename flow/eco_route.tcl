@@ -115,10 +115,4 @@ foreach {net wire} $held {
   $wire attach $net
 }
 
-# Routing obstructions go, as the stock flow's final report takes them out
-# of the final database, so that the keep-out is drawn as in release 1.1
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-
 write_db $::env(ECO_OUT)
