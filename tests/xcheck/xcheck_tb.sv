@@ -1,4 +1,5 @@
-// No control output may be unknown after the resets, in four states
+// No control output may be unknown after the resets, in four states, and a
+// STATUS read over the ring returns no unknown bit
 
 `timescale 1ns/1ps
 
@@ -20,6 +21,8 @@ module xcheck_tb;
   wire [6*CHANNELS-1:0] trig_code;
   wire [7:0]            ring_out_data;
   wire                  ring_out_valid;
+  logic [7:0]           ring_in_data = 8'h00;
+  logic                 ring_in_valid = 1'b0;
   wire [15:0]           scan_out;
 
   always #4.545 clk_rx = ~clk_rx;
@@ -37,8 +40,8 @@ module xcheck_tb;
     .evt_pll_locked (1'b1),
     .clk_ring       (clk_ring),
     .ring_rst_n     (ring_rst_n),
-    .ring_in_data   (8'h00),
-    .ring_in_valid  (1'b0),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .ilk_permit     (8'hFF),
@@ -51,6 +54,10 @@ module xcheck_tb;
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );
+
+  logic [7:0] request [8] = '{8'h00, 8'h02, 8'h00, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00};
+  logic [7:0] response [8];
+  int         received;
 
   initial begin
     int unknown;
@@ -81,7 +88,36 @@ module xcheck_tb;
     if (unknown != 0) begin
       $fatal(1, "XCHECK FAIL: control outputs unknown in %0d cycles after the resets", unknown);
     end
-    $display("XCHECK PASS: control outputs known for %0.0f ns after the resets", WATCH);
+
+    // STATUS read: hop count 0, read, address 0x0002, four data bytes
+    foreach (request[i]) begin
+      @(negedge clk_ring);
+      ring_in_valid = 1'b1;
+      ring_in_data  = request[i];
+    end
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'h00;
+    received = 0;
+    repeat (100) begin
+      @(negedge clk_ring);
+      if (ring_out_valid === 1'b1 && received < 8) begin
+        response[received] = ring_out_data;
+        received++;
+      end
+    end
+    if (received != 8) begin
+      $fatal(1, "XCHECK FAIL: the STATUS read got %0d response bytes", received);
+    end
+    if ($isunknown({response[0], response[1], response[2], response[3],
+                    response[4], response[5], response[6], response[7]})) begin
+      $fatal(1, "XCHECK FAIL: the STATUS response has unknown bits: %h", {response[4], response[5], response[6], response[7]});
+    end
+    if (response[1] != 8'h82) begin
+      $fatal(1, "XCHECK FAIL: the STATUS read was answered with command %h", response[1]);
+    end
+    $display("XCHECK PASS: control outputs known for %0.0f ns after the resets, STATUS reads %h with no unknown bit",
+             WATCH, {response[4], response[5], response[6], response[7]});
     $finish;
   end
 
