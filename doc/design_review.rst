@@ -17,8 +17,10 @@ of release 1.2 before its RTL was written and added R5-1 to R5-6, the
 building of it added R5-7 and R5-8, and a review of the changed plan added
 R5-9 and R5-10. The gating was not adopted, since its layout did not close,
 and its fixes stand in the gated RTL and flow of commits f705594 to 611028f,
-where the runs in the last column were made. The test or run in the last column is
-the one that shows the fix.
+where the runs in the last column were made. A sixth review worked cases
+through the plan of the release 1.3 ECO (STATUS[7], permit down in shot)
+before the ECO was written and added R6-1 to R6-7. The test or run in the
+last column is the one that shows the fix.
 
 First review
 ------------
@@ -443,3 +445,85 @@ Fifth review
        mean. A first ECO round measures every tap on the extracted layout and
        moves delay cells ahead of it
      - Setup, hold and gating checks of the sign-off run on R29
+
+Sixth review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - The south band's spare flops stand at (880, 1994) um in the channel
+       band, 2,352 um from csr_read[7]. The register's Q and D nets would be
+       about 2,350 um each, 1.66 kohm and 367 fF: a buf_2 gives 2.8 ns of
+       transition into that load at ss against the 0.5 ns limit, over the
+       max capacitance of a dfrtp_1 (112 fF), and no spare lies between
+       y = 470 and 1,960 um to repeat them
+     - serious
+     - The register is a new sdfrtp_2 in free sites beside the readback. The
+       spare flop was built once to measure it. A decoder spare flop moved
+       onto a clk_evt leaf would have kept the base layers, but it changes a
+       clk_rx leaf and a clk_evt leaf, its nets to the logic are 300 um long
+       on a dfrtp_1, and it needs a scan mux (R6-2)
+     - R30: the spare flop misses setup by 2.86 ns with 5.32 ns of slew; the
+       new flop has 4.83 ns of setup slack
+   * - R6-2
+     - A dfrtp_1 spliced into a chain through a mux2 at D is not traced by
+       our chain scripts, which follow a chain from Q through buffers and
+       inverters to an SCD pin, so the scan flush and the scan view would fail
+     - moderate
+     - The new register is a scan flop (sdfrtp_2) and joins its chain at SCD,
+       as every other flop does. The chain table gives the new length
+     - Scan flush through every chain on the ECO netlist
+   * - R6-3
+     - A spare flop renamed to the RTL register's name counts as one cell
+       removed and one added in the frozen check, and as a sink removed and
+       added in the clock tree
+     - moderate
+     - The register is a new cell by name, counted in the goal of two cells
+       added, and the new clock sink is the one listed exception of the
+       frozen clock tree, with its reason
+     - Frozen check and goals of the ECO's sign-off
+   * - R6-4
+     - net53128 (the buffer to csr_read[7]'s D pin) and
+       u_regfile.csr_index[2] have met4 wire. Routed again on met1 to met3
+       they would change met4 and via3, which the ECO holds
+     - moderate
+     - The read mux goes ahead of the buffer, so net53128 keeps its wire.
+       A net that only gains a pin keeps its wire and gets a branch, and a
+       copy of a register with met4 wire counts 1 mm against it when the
+       ECO picks its inputs
+     - Frozen layers met4, via3, met5 and via4 unchanged
+   * - R6-5
+     - Every spare input carries a stub of its group's tie net. If the tie
+       nets were held, each used input would be shorted to its tie cell, and
+       the count of rerouted nets would miss them
+     - low
+     - A net that loses a pin loses its wire and is routed again, the tie
+       nets too, and every such net is on the list of changed nets
+     - Sign-off's routing check (no short) and nets_rerouted
+   * - R6-6
+     - "Clears it in the cycle of ARM" and "the counters marked shot" are
+       ambiguous: a permit low only in the cycle in which ARM is taken (still
+       idle or closed) leaves 0, the first armed cycle still reads the
+       previous shot's bit, and ORDER_ERR clears one and two cycles later
+       than LOG_COUNT
+     - low
+     - The interface states the rule per cycle of STATUS[1:0] and PERMIT,
+       names LOG_COUNT, LOG_DROP and LOG_BUSY, and gives a table for a
+       permit low one cycle before, in and after the first armed cycle
+     - The STATUS[7] testbench, which checks every read at its exact cycle
+   * - R6-7
+     - The plan's gate counts were wrong (7 nand2 and 7 nor2 needed, not 6),
+       and seven of a kind need four groups, two of which lie 250 um from
+       the readback
+     - low
+     - The gates are placed together on the spares, with buffers after the
+       weak gates on the long nets
+     - Sign-off's electrical check on the ECO (worst ECO net 0.43 ns in R30)

@@ -189,8 +189,12 @@ gives their order.
      - scan_in[1], scan_out[1]
      - clk_ring
      - 137
-   * - 2 to 15
-     - scan_in[15:2], scan_out[15:2]
+   * - 2
+     - scan_in[2], scan_out[2]
+     - clk_evt
+     - 1,801 (release 1.1), 1,802 (release 1.3)
+   * - 3 to 15
+     - scan_in[15:3], scan_out[15:3]
      - clk_evt
      - 1,801 each
 
@@ -227,7 +231,53 @@ region also has four dfrtp_1 reset flops and one sdlclkp_1 clock gate on the
 root of its domain's clock tree. Inputs are tied to the group's tie cell and
 outputs are open. Their names start with ``spare_<region>_<group>_`` and
 *BALATON-EVR specification*, section Spare cells, lists them. They are in
-the netlist, the GDS and the LVS of the release.
+the netlist, the GDS and the LVS of the release. Release 1.3 uses 21 gates
+of the south band's groups, which leaves that band 79 free gates and its
+four spare flops.
+
+Release 1.3
+-----------
+
+Release 1.3 adds STATUS[7], permit down in shot (*BALATON-EVR interface*,
+section Permit down in shot), as an ECO on release 1.1's layout. The ports,
+the pins, the outline, the supply straps and the clock trees are those of
+release 1.1, so the chip's floorplan, grid and clock balance stand. The
+new register is one more sink of a clk_evt leaf, and the clk_evt insertion
+and skew at every corner are release 1.1's to the picosecond.
+
+The change uses 21 spare gates of the south band (groups 000, 001, 002,
+004 and 009) and two new cells in place of fill: the register,
+u_regfile.permit_down$_DFFE_PP0P_ (sdfrtp_2) at (213.0, 337.3) um, and the
+readback mux eco_status_read_mux (mux2_2) at (219.0, 261.1) um. The
+register sits between u_orderer.log_count_q[6] and
+gen_slice[2].u_slice.window_count[17] in scan chain 2, which grows to
+1,802 flops.
+
+A layer-by-layer XOR of release 1.1's GDS with release 1.3's
+(``make gds-xor``) gives the masks that change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Release 1.3
+   * - met4, via3, met5, via4, and every layer above
+     - unchanged
+   * - mcon, met1, via, met2, via2, met3
+     - changed, by the 49 nets of the change
+   * - nwell, diff, poly, licon1, li1, nsdm, psdm, npc
+     - changed at the two new cells and the fill around them
+   * - Every other layer (hvtp, tap and the SRAMs' own layers among them)
+     - unchanged
+
+The pin, label and text datatypes of li1 and met1 and the cell boundary
+layer change with the cells. A metal-only release would have kept the
+base layers; *BALATON-EVR specification*, section Spare cells, says why
+the south band's spares could not make the register.
+
+Every view is written again from the ECO's layout and must be taken as a
+set: GDS, LEF, netlist, SPEF, Liberty and SDC. The LEF's pins and
+obstructions are release 1.1's.
 
 What rests on the SRAM's typical view
 -------------------------------------

@@ -195,3 +195,31 @@ fails = "bench"
 patch = "tests/faults/status_no_arm_clear.patch"
 build = "make eco1-src"
 fails = "bench"
+
+# Mutants of the new logic, which sign-off's mutant draw does not reach:
+# the set in armed alone, one permit bit, the clear winning over the set,
+# a reset that sets the bit, and the bit read as 0
+[[fault]]
+patch = "tests/faults/status_armed_only.patch"
+build = "make eco1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_permit_bit0.patch"
+build = "make eco1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_clear_wins.patch"
+build = "make eco1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_reset_set.patch"
+build = "make eco1-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_read_zero.patch"
+build = "make eco1-src"
+fails = "bench"
