@@ -190,36 +190,44 @@ patch = "tests/faults/slice_select_late.patch"
 build = "make eco1-src"
 fails = "bench"
 
-# The patch without the ARM clear of STATUS[7]
+# Faults of the STATUS[7] logic. Sign-off's bench check runs only the
+# design's own testbench, so each of these is judged by the STATUS[7]
+# testbench itself, run by tests/bench.mk on the patched copy: the patch
+# without the ARM clear, then mutants of the new logic that sign-off's
+# mutant draw does not reach (the set in armed alone, one permit bit, the
+# clear winning over the set, a reset that sets the bit, the bit read as 0)
 [[fault]]
 patch = "tests/faults/status_no_arm_clear.patch"
 build = "make eco1-src"
-fails = "bench"
+command = "make -f tests/bench.mk status_permit"
+says = "BENCH FAIL"
 
-# Mutants of the new logic, which sign-off's mutant draw does not reach:
-# the set in armed alone, one permit bit, the clear winning over the set,
-# a reset that sets the bit, and the bit read as 0
 [[fault]]
 patch = "tests/faults/status_armed_only.patch"
 build = "make eco1-src"
-fails = "bench"
+command = "make -f tests/bench.mk status_permit"
+says = "BENCH FAIL"
 
 [[fault]]
 patch = "tests/faults/status_permit_bit0.patch"
 build = "make eco1-src"
-fails = "bench"
+command = "make -f tests/bench.mk status_permit"
+says = "BENCH FAIL"
 
 [[fault]]
 patch = "tests/faults/status_clear_wins.patch"
 build = "make eco1-src"
-fails = "bench"
+command = "make -f tests/bench.mk status_permit"
+says = "BENCH FAIL"
 
 [[fault]]
 patch = "tests/faults/status_reset_set.patch"
 build = "make eco1-src"
-fails = "bench"
+command = "make -f tests/bench.mk status_permit"
+says = "BENCH FAIL"
 
 [[fault]]
 patch = "tests/faults/status_read_zero.patch"
 build = "make eco1-src"
-fails = "bench"
+command = "make -f tests/bench.mk status_permit"
+says = "BENCH FAIL"

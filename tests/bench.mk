@@ -2,6 +2,8 @@
 #   make -f tests/bench.mk bench       every top-level run and the buffer fill runs
 #   make -f tests/bench.mk clock_ctrl  the clock controller unit testbench
 #   make -f tests/bench.mk ebuf_depth  event-to-window latency against the buffer fill
+#   make -f tests/bench.mk status_permit  STATUS[7] of release 1.3, on the patched copy
+#                                         that make eco1-src writes
 
 ifndef SIM_CMD
 include tools/tools.mk
@@ -40,16 +42,23 @@ DEPTH_SEEDS := 1 2
 DEPTH_FILES := model/evr_model_pkg.sv tb/evr_stream_driver.sv tb/evr_ring_master.sv \
                tb/evr_pin_monitor.sv tests/ebuf_depth_tb.sv
 
+# The STATUS[7] testbench runs on the patched copy of the sources
+ECO_SRC      ?= build/eco1/src
+STATUS_SEEDS := 1 2
+STATUS_FILES  = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(ECO_SRC)/model/evr_model_pkg.sv \
+                tb/evr_stream_driver.sv tb/evr_ring_master.sv tb/evr_pin_monitor.sv $(ECO_SRC)/tests/status_permit_tb.sv
+
 BENCH_LOGS := $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/$(run).log)
 CTRL_LOGS  := $(foreach seed,$(CTRL_SEEDS),$(BENCH_DIR)/clock_ctrl_$(seed).log)
 DEPTH_LOGS := $(foreach seed,$(DEPTH_SEEDS),$(BENCH_DIR)/ebuf_depth_$(seed).log)
+STATUS_LOGS := $(foreach seed,$(STATUS_SEEDS),$(BENCH_DIR)/status_permit_$(seed).log)
 
 # A run passes when it printed BENCH PASS; the logs are read after all have run
 check_logs = failed="$$(grep -L -x 'BENCH PASS' $(1))"; \
   if [ -n "$$failed" ]; then echo "failed:" $$failed; exit 1; fi; \
   echo "$(words $(1)) runs passed"
 
-.PHONY: bench clock_ctrl ebuf_depth FORCE
+.PHONY: bench clock_ctrl ebuf_depth status_permit FORCE
 bench: $(BENCH_LOGS) $(DEPTH_LOGS)
 	@$(call check_logs,$^)
 
@@ -57,6 +66,9 @@ ebuf_depth: $(DEPTH_LOGS)
 	@$(call check_logs,$^)
 
 clock_ctrl: $(CTRL_LOGS)
+	@$(call check_logs,$^)
+
+status_permit: $(STATUS_LOGS)
 	@$(call check_logs,$^)
 
 $(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_FILES) tests/bench.mk
@@ -76,3 +88,9 @@ $(DEPTH_LOGS): $(BENCH_DIR)/ebuf_depth_%.log: $(BENCH_RTL) $(DEPTH_FILES) FORCE
 	@mkdir -p $(BENCH_DIR)
 	-$(SIM_CMD) $(KIT_MODELS) $(BENCH_RTL) $(DEPTH_FILES) --top ebuf_depth_tb +seed=$* +period_ns=$(PERIOD_NS) > $@ 2>&1
 	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|ebuf_depth seed $*: |'
+
+$(STATUS_LOGS): $(BENCH_DIR)/status_permit_%.log: FORCE
+	@mkdir -p $(BENCH_DIR)
+	@test -s $(ECO_SRC)/tests/status_permit_tb.sv || { echo "no patched copy in $(ECO_SRC): make eco1-src"; exit 1; }
+	-$(SIM_CMD) $(KIT_MODELS) $(STATUS_FILES) --top status_permit_tb +seed=$* +period_ns=$(PERIOD_NS) > $@ 2>&1
+	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|status_permit seed $*: |'
