@@ -89,7 +89,7 @@ ifneq ($(BUILD),$(ECO1_BUILD))
 $(ECO1_FINAL)/balaton_evr.def: $(ECO1_DIR)/eco.hash $(BUILD)/lib/$(SRAM).lef
 	@mkdir -p $(ECO1_FINAL) $(ECO1_RESULTS) $(ECO1_BUILD)/synth $(ECO1_BUILD)/eco \
 	  $(subst /results/,/logs/,$(ECO1_RESULTS)) $(subst /results/,/reports/,$(ECO1_RESULTS))
-	rm -rf $(ECO1_BUILD)/lib $(ECO1_FINAL)/balaton_evr.gds $(ECO1_BUILD)/views $(ECO1_BUILD)/checks
+	rm -rf $(ECO1_BUILD)/lib $(ECO1_FINAL)/balaton_evr.gds $(ECO1_FINAL)/layout.png $(ECO1_BUILD)/views $(ECO1_BUILD)/checks
 	cp -r $(BUILD)/lib $(ECO1_BUILD)/lib
 	cp $(BUILD)/floorplan.odb $(ECO1_BUILD)/floorplan.odb
 	cp $(ECO1_DIR)/synth/balaton_evr.v $(ECO1_BUILD)/synth/balaton_evr.v

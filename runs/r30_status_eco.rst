@@ -77,6 +77,59 @@ R30b: the ECO of release 1.3
    * - Final timing of the flow (slow, fast)
      - setup +0.224 ns, hold +0.102 ns, as R26
 
+``signoff run signoff/balaton_evr_eco1.toml --record`` on that layout
+(commit a20733d's ECO) passed 30 checks and failed one::
+
+    PASS  equiv        6 of 6 items passed, 312 s
+    PASS  frozen       11 of 11 items passed, 692 s
+    PASS  gatesim      24 of 24 items passed, 726 s
+    PASS  power        6 of 6 items passed, 739 s
+    PASS  routing      6 of 6 items passed, 1491 s
+    PASS  lvs          10 of 10 items passed, 1735 s
+    PASS  goals        10 of 10 items passed, 0 s
+    FAIL  faults       1 of 2 items passed, 68 s
+            fail status_no_arm_clear: no item of bench went from pass to fail
+    SIGNOFF FAIL balaton_evr-eco1 (not signed off): 30 passed; failed: faults
+
+Sign-off's bench check runs the design's own testbench alone, and the
+STATUS[7] testbench is an extra bench, which counts only for coverage and
+mutants. The fault entries now run that testbench themselves through
+``make -f tests/bench.mk status_permit``, and five more entries plant
+mutants of the new logic, since none of sign-off's drawn mutants fell in
+it. ``--only faults`` then passed 7 of 7. Every own check passed on the ECO
+layout: clk_evt 4.406 ns of insertion and 0.485 ns of skew at ss, clk_rx
+1.426 and 0.014 ns, as R26, hold buffers 0.09%, utilization 72.5% after
+routing, the scan flush through 16 chains (25,776 flops), the at-speed
+pattern of both fast domains, and the four-state check, which now also
+reads STATUS over the ring (00000040 after the resets, no unknown bit).
+``make gds-xor`` listed the masks of the change (*Integrating BALATON-EVR*,
+section Release 1.3) and failed on the copy with one inverter moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R26 (release 1.1)
+     - R30b (release 1.3)
+   * - Setup, hold at sign-off
+     - +0.192 ns, +0.099 ns
+     - +0.193 ns, +0.099 ns
+   * - Power at tt (estimate)
+     - 342.668 mW
+     - 342.678 mW
+   * - clk_evt insertion, skew at ss
+     - 4.406 ns, 0.485 ns
+     - 4.406 ns, 0.485 ns
+   * - Cell area
+     - 1,590,387 um2
+     - 1,590,430 um2
+   * - Routed wire
+     - 7.954 m
+     - 7.956 m
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
+
 The register is spliced into a clk_evt chain between
 u_orderer.log_count_q[6] and gen_slice[2].u_slice.window_count[17].
 

@@ -288,6 +288,27 @@ markers.
      - Power 282.8 mW; clk_evt insertion 4.837 ns, clock slew failed; not
        adopted
 
+   * - R30a
+     - ECO on R26, spare flop, routed
+     - -2.858 ns (ss)
+     - -2.86 ns
+     - +0.102 ns (ff, flow)
+     - 0 after detailed route
+     - 0 router
+     - 6.80 mm2
+     - Release 1.3 trial with the south band's spare flop, 2.35 mm away:
+       5.32 ns of slew; not adopted
+   * - R30b
+     - ECO on R26, sign-off
+     - +0.193 ns (ss, sign-off)
+     - 0 ns
+     - +0.099 ns (ff, sign-off)
+     - 0 after detailed route
+     - 0 router, 0 deck
+     - 6.80 mm2
+     - Release 1.3: 21 spare gates and two new cells, 49 nets routed, met4
+       and met5 held
+
 runs/signoff.csv holds the main figures of the sign-off run on R26, as
 ``signoff run --record`` wrote them, in place of R20's. Sign-off's record
 check compares every later whole run with it.
