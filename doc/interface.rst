@@ -234,16 +234,16 @@ PERMIT shows them (the synchronized permits):
   which STATUS[1:0] reads armed. LOG_COUNT, LOG_DROP and LOG_BUSY are
   cleared at the end of that same cycle. The bit reads 0 from the next
   cycle, unless a bit of PERMIT is 0 in that first armed cycle. The set then
-  wins, and the bit stays 1.
+  wins, and the bit reads 1.
 * evt_rst_n clears it.
 
-In the first armed cycle itself the bit still reads the previous shot's
-value. ORDER_ERR, also marked "shot", clears one and two cycles later and
-has no part in the rule. A permit that is down at the pin when ARM is
-written therefore leaves the bit at 1 for the new shot. A permit low at its
-pin for less than one clk_evt period can be missed, as it can by the
-decisions. The bit is read with the latency of the other STATUS bits, and
-STATUS[31:8] reads 0.
+A permit that is down at its pin when ARM is written is still down in the
+first armed cycle, so the new shot starts with the bit at 1. In the first
+armed cycle itself the bit still reads the previous shot's value. ORDER_ERR,
+also marked "shot", clears one and two cycles later and has no part in the
+rule. A permit low at its pin for less than one clk_evt period can be
+missed, as it can by the decisions. The bit is read with the latency of the
+other STATUS bits, and STATUS[31:8] reads 0.
 
 .. list-table::
    :header-rows: 1
