@@ -32,6 +32,13 @@ but the register's own loop crosses the die twice::
     max capacitance
     u_regfile.permit_down$_DFFE_PP0P_/Q     0.11    0.38   -0.27 (VIOLATED)
 
+The close-up shows R30a's 55 changed nets: the register's nets climb the
+channel east of SRAM column 0 from the register file (bottom left) to the
+band (top right).
+
+.. image:: r30a_spare_nets.png
+   :width: 240
+
 The missing cell is a clk_evt flop within about 300 um of the register
 file's readback at (226, 273) um. The nets to the band are about 2,300 um
 long and would need five repeaters each to meet the 0.5 ns slew limit, and
