@@ -749,7 +749,9 @@ for the readback:
   (``u_regfile.permit_down$_DFFE_PP0P_``), so that the proofs pair it. Its
   clock, reset and scan enable come from the nets of the nearest register
   file flop, a leaf of each tree, and it is spliced into a clk_evt chain
-  between the two neighbouring flops where the detour is least.
+  between the two neighbouring flops where the detour is least: chain 2,
+  between u_orderer.log_count_q[6] and gen_slice[2].u_slice.window_count[17],
+  which grows to 1,802 flops (*Integrating BALATON-EVR*, section Test).
 * New cells take the nearest run of fill cells that is wide enough and over
   which no held met1 lies (a small cell needs only open pins), and what is
   left of the last fill cell is filled again.
