@@ -309,6 +309,18 @@ markers.
      - Release 1.3: 21 spare gates and two new cells, 49 nets routed, met4
        and met5 held
 
+   * - R31
+     - Release 1.3 build, both sign-off runs
+     - +0.193 ns (ss)
+     - 0 ns
+     - +0.099 ns (ff)
+     - 0 after detailed route
+     - 0 router, 0 deck
+     - 6.80 mm2
+     - make signoff from a clean clone: release 1.1 as R26, the ECO as R30b,
+       SIGNOFF PASS on both
+
 runs/signoff.csv holds the main figures of the sign-off run on R26, as
-``signoff run --record`` wrote them, in place of R20's. Sign-off's record
-check compares every later whole run with it.
+``signoff run --record`` wrote them, in place of R20's, and those of the
+ECO's sign-off run (name balaton_evr-eco1) from R30b, which R31 wrote again
+unchanged. Sign-off's record check compares every later whole run with it.
