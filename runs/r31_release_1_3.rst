@@ -54,3 +54,12 @@ HOME while R31 ran, and passed in 34.5 minutes. Its ``make ci-eco`` built
 the ECO on the database that CI routed, with no router violation, and
 proved the ECO netlist equal to the patched RTL; CI's release and ECO DEFs
 equal R31's byte for byte.
+
+``signoff run signoff/balaton_evr_eco1.toml --release`` on the ECO's build
+of commit 96a5ef4, whose ECO equals R31's byte for byte, gave SIGNOFF PASS
+with nothing open::
+
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 83 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS balaton_evr-eco1: 32 passed; not applicable: rebuilt, levels
