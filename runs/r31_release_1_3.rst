@@ -57,14 +57,15 @@ equal R31's byte for byte.
 
 ``signoff run --release`` on the build of commit 96a5ef4, whose release 1.1
 layout and ECO equal R31's byte for byte, gave SIGNOFF PASS with nothing
-open on both configurations. The ECO's::
+open on both configurations. The release commit e420acb adds only records
+and README text to 96a5ef4. The ECO's::
 
     PASS  goals        10 of 10 items passed, 0 s
     PASS  faults       7 of 7 items passed, 83 s
     PASS  record       29 of 29 items passed, 0 s
     SIGNOFF PASS balaton_evr-eco1: 32 passed; not applicable: rebuilt, levels
 
-and release 1.1's, on the release commit e420acb::
+and release 1.1's::
 
     PASS  drc          3 of 3 items passed, 2303 s
     PASS  faults       1 of 1 items passed, 46 s
