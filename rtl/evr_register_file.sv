@@ -369,13 +369,29 @@ module evr_register_file #(
     end
   end
 
+  // Permit down in shot
+  // Set after any armed or open cycle with a permit low. The accepted ARM
+  // clears it in the first armed cycle, where the shot counters clear, and a
+  // permit low in that cycle sets it again.
+  logic permit_down;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      permit_down <= 1'b0;
+    end else if (entry_busy && !(&permit_now)) begin
+      permit_down <= 1'b1;
+    end else if (arm_accepted) begin
+      permit_down <= 1'b0;
+    end
+  end
+
   // Status registers
   logic [31:0] csr_word [16];
 
   always_comb begin
     csr_word[0]  = {16'hBA1A, 8'(SLICES), 8'h01};
     csr_word[1]  = '0;
-    csr_word[2]  = {25'd0, orderer_empty, announced, log_full, eb_running, link_up_sync, state};
+    csr_word[2]  = {24'd0, permit_down, orderer_empty, announced, log_full, eb_running, link_up_sync, state};
     csr_word[3]  = {8'd0, start_code, shot_number};
     csr_word[4]  = {21'd0, log_count};
     csr_word[5]  = {cut_drop, fired_drop};
