@@ -709,4 +709,153 @@ package evr_model_pkg;
 
   endclass
 
+  // STATUS[7]: a permit was down during the shot
+
+  localparam int STATUS_PERMIT_DOWN = 7;
+
+  // A pin change that meets the setup time of clk_evt edge e is in the synchronized
+  // permits, the value that PERMIT reads, from the cycle after edge e + 1. The output
+  // check samples it there at edge e + 2.
+  localparam int PERMIT_SYNC_DELAY = 1;
+
+  // One clk_evt cycle of the bit. A set in the first armed cycle wins over the clear by ARM.
+  function automatic bit permit_down_next(bit value, shot_state_e state, logic [7:0] permit,
+                                          bit arm_first_cycle);
+    if ((state == STATE_ARMED || state == STATE_OPEN) && permit != 8'hFF)
+      return 1'b1;
+    if (arm_first_cycle)
+      return 1'b0;
+    return value;
+  endfunction
+
+  typedef struct {
+    longint      cycle;
+    shot_state_e state;
+  } state_point_t;
+
+  typedef struct {
+    longint     cycle;
+    logic [7:0] value;
+  } permit_point_t;
+
+  // The bit in each cycle, from the permit pin changes and the shot state changes. Cycle n
+  // is the cycle after the n-th clk_evt edge since evt_rst_n rose, as the pin monitor
+  // counts them, so every evt_rst_n starts a new count.
+  class evr_permit_down_model;
+
+    state_point_t  states[$];
+    permit_point_t permits[$];
+    longint        arm_cycles[$];
+
+    function new(logic [7:0] pins = 8'hFF);
+      reset(pins);
+    endfunction
+
+    // evt_rst_n leaves idle with the bit clear. The synchronizer holds its reset value for a
+    // few idle cycles, which cannot set the bit, so the pins count from cycle 0.
+    function void reset(logic [7:0] pins);
+      state_point_t  state_point;
+      permit_point_t permit_point;
+      state_point.cycle  = 0;
+      state_point.state  = STATE_IDLE;
+      permit_point.cycle = 0;
+      permit_point.value = pins;
+      states.delete();
+      permits.delete();
+      arm_cycles.delete();
+      states.push_back(state_point);
+      permits.push_back(permit_point);
+    endfunction
+
+    // The pins change in time for edge edge_index
+    function void pins_change(longint edge_index, logic [7:0] value);
+      permit_point_t point;
+      int            i;
+      point.cycle = edge_index + PERMIT_SYNC_DELAY;
+      point.value = value;
+      i = 0;
+      while (i < permits.size() && permits[i].cycle < point.cycle)
+        i++;
+      if (i < permits.size() && permits[i].cycle == point.cycle)
+        permits[i] = point;
+      else
+        permits.insert(i, point);
+    endfunction
+
+    // The state is 'state' from cycle first_cycle on
+    function void state_change(longint first_cycle, shot_state_e state);
+      state_point_t point;
+      int           i;
+      point.cycle = first_cycle;
+      point.state = state;
+      i = 0;
+      while (i < states.size() && states[i].cycle < first_cycle)
+        i++;
+      if (i < states.size() && states[i].cycle == first_cycle)
+        states[i] = point;
+      else
+        states.insert(i, point);
+    endfunction
+
+    // An accepted ARM; first_cycle is the first armed cycle, in which the shot counters clear
+    function void arm(longint first_cycle);
+      state_change(first_cycle, STATE_ARMED);
+      arm_cycles.push_back(first_cycle);
+    endfunction
+
+    function shot_state_e state_at(longint cycle);
+      shot_state_e state = STATE_IDLE;
+      foreach (states[i])
+        if (states[i].cycle <= cycle)
+          state = states[i].state;
+      return state;
+    endfunction
+
+    function logic [7:0] permit_at(longint cycle);
+      logic [7:0] value = 8'hFF;
+      foreach (permits[i])
+        if (permits[i].cycle <= cycle)
+          value = permits[i].value;
+      return value;
+    endfunction
+
+    function bit arm_at(longint cycle);
+      foreach (arm_cycles[i])
+        if (arm_cycles[i] == cycle)
+          return 1;
+      return 0;
+    endfunction
+
+    // Value in cycle n, as a read that samples cycle n returns it. The state and the
+    // permits hold between the cycles listed here, and an ARM's first cycle is a step of
+    // its own, so one step of the rule per listed cycle gives the same result as one per
+    // cycle.
+    function bit value_at(longint cycle);
+      longint points[$];
+      longint previous;
+      bit     value;
+      points.push_back(0);
+      foreach (states[i])
+        points.push_back(states[i].cycle);
+      foreach (permits[i])
+        points.push_back(permits[i].cycle);
+      foreach (arm_cycles[i]) begin
+        points.push_back(arm_cycles[i]);
+        points.push_back(arm_cycles[i] + 1);
+      end
+      points.sort();
+      value    = 1'b0;
+      previous = -1;
+      foreach (points[i]) begin
+        if (points[i] >= cycle || points[i] == previous)
+          continue;
+        previous = points[i];
+        value    = permit_down_next(value, state_at(points[i]), permit_at(points[i]),
+                                    arm_at(points[i]));
+      end
+      return value;
+    endfunction
+
+  endclass
+
 endpackage
