@@ -122,6 +122,14 @@ files = ["model/evr_model_pkg.sv", "tb/evr_stream_driver.sv", "tb/evr_ring_maste
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
 
+# STATUS[7] read at known cycles: set while armed or open, the ARM clear,
+# DISARM, evt_rst_n alone in mid-shot
+[[extra_bench]]
+top = "status_permit_tb"
+files = ["model/evr_model_pkg.sv", "tb/evr_stream_driver.sv", "tb/evr_ring_master.sv", "tb/evr_pin_monitor.sv", "tests/status_permit_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # Coverage points that no input reaches
 [[coverage.exclude]]
 module = "evr_event_orderer"
@@ -142,3 +150,39 @@ reason = "The node state has three values in two bits, and only reset and the th
 [[fault]]
 patch = "tests/faults/slice_select_late.patch"
 fails = "bench"
+
+# Faults of the STATUS[7] logic. Sign-off's bench check runs only the
+# design's own testbench, so each of these is judged by the STATUS[7]
+# testbench itself, run by tests/bench.mk: the bit without the ARM clear,
+# then mutants of the logic that sign-off's mutant draw does not reach (the
+# set in armed alone, one permit bit, the clear winning over the set, a
+# reset that sets the bit, the bit read as 0)
+[[fault]]
+patch = "tests/faults/status_no_arm_clear.patch"
+command = "make -f tests/bench.mk status_permit"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/status_armed_only.patch"
+command = "make -f tests/bench.mk status_permit"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/status_permit_bit0.patch"
+command = "make -f tests/bench.mk status_permit"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/status_clear_wins.patch"
+command = "make -f tests/bench.mk status_permit"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/status_reset_set.patch"
+command = "make -f tests/bench.mk status_permit"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/status_read_zero.patch"
+command = "make -f tests/bench.mk status_permit"
+says = "BENCH FAIL"

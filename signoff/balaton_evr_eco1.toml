@@ -175,59 +175,9 @@ module = "evr_ring_node"
 text = ["default: node_state <= NODE_IDLE;"]
 reason = "The node state has three values in two bits, and only reset and the three named states assign it."
 
-# STATUS[7] read at known cycles: set while armed or open, the ARM clear,
-# DISARM, evt_rst_n alone in mid-shot
-[[extra_bench]]
-top = "status_permit_tb"
-files = ["build/eco1/src/model/evr_model_pkg.sv", "tb/evr_stream_driver.sv", "tb/evr_ring_master.sv", "tb/evr_pin_monitor.sv", "build/eco1/src/tests/status_permit_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1", "+seed=2"]
-
 # The register file's assertion that proves the two-cycle slice readback,
 # planted in the sources that the patch is applied to
 [[fault]]
 patch = "tests/faults/slice_select_late.patch"
 build = "make eco1-src"
 fails = "bench"
-
-# Faults of the STATUS[7] logic. Sign-off's bench check runs only the
-# design's own testbench, so each of these is judged by the STATUS[7]
-# testbench itself, run by tests/bench.mk on the patched copy: the patch
-# without the ARM clear, then mutants of the new logic that sign-off's
-# mutant draw does not reach (the set in armed alone, one permit bit, the
-# clear winning over the set, a reset that sets the bit, the bit read as 0)
-[[fault]]
-patch = "tests/faults/status_no_arm_clear.patch"
-build = "make eco1-src"
-command = "make -f tests/bench.mk status_permit"
-says = "BENCH FAIL"
-
-[[fault]]
-patch = "tests/faults/status_armed_only.patch"
-build = "make eco1-src"
-command = "make -f tests/bench.mk status_permit"
-says = "BENCH FAIL"
-
-[[fault]]
-patch = "tests/faults/status_permit_bit0.patch"
-build = "make eco1-src"
-command = "make -f tests/bench.mk status_permit"
-says = "BENCH FAIL"
-
-[[fault]]
-patch = "tests/faults/status_clear_wins.patch"
-build = "make eco1-src"
-command = "make -f tests/bench.mk status_permit"
-says = "BENCH FAIL"
-
-[[fault]]
-patch = "tests/faults/status_reset_set.patch"
-build = "make eco1-src"
-command = "make -f tests/bench.mk status_permit"
-says = "BENCH FAIL"
-
-[[fault]]
-patch = "tests/faults/status_read_zero.patch"
-build = "make eco1-src"
-command = "make -f tests/bench.mk status_permit"
-says = "BENCH FAIL"

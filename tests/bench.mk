@@ -1,9 +1,8 @@
 # Testbench runs in the simulator that tools/tools.mk names as SIM_CMD
-#   make -f tests/bench.mk bench       every top-level run and the buffer fill runs
-#   make -f tests/bench.mk clock_ctrl  the clock controller unit testbench
-#   make -f tests/bench.mk ebuf_depth  event-to-window latency against the buffer fill
-#   make -f tests/bench.mk status_permit  STATUS[7] of release 1.3, on the patched copy
-#                                         that make eco1-src writes
+#   make -f tests/bench.mk bench          every top-level run, the buffer fill runs and STATUS[7]
+#   make -f tests/bench.mk clock_ctrl     the clock controller unit testbench
+#   make -f tests/bench.mk ebuf_depth     event-to-window latency against the buffer fill
+#   make -f tests/bench.mk status_permit  STATUS[7], permit down in shot
 
 ifndef SIM_CMD
 include tools/tools.mk
@@ -42,11 +41,10 @@ DEPTH_SEEDS := 1 2
 DEPTH_FILES := model/evr_model_pkg.sv tb/evr_stream_driver.sv tb/evr_ring_master.sv \
                tb/evr_pin_monitor.sv tests/ebuf_depth_tb.sv
 
-# The STATUS[7] testbench runs on the patched copy of the sources
-ECO_SRC      ?= build/eco1/src
+# STATUS[7] testbench, run with the top-level runs
 STATUS_SEEDS := 1 2
-STATUS_FILES  = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(ECO_SRC)/model/evr_model_pkg.sv \
-                tb/evr_stream_driver.sv tb/evr_ring_master.sv tb/evr_pin_monitor.sv $(ECO_SRC)/tests/status_permit_tb.sv
+STATUS_FILES := model/evr_model_pkg.sv tb/evr_stream_driver.sv tb/evr_ring_master.sv \
+                tb/evr_pin_monitor.sv tests/status_permit_tb.sv
 
 BENCH_LOGS := $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/$(run).log)
 CTRL_LOGS  := $(foreach seed,$(CTRL_SEEDS),$(BENCH_DIR)/clock_ctrl_$(seed).log)
@@ -59,7 +57,7 @@ check_logs = failed="$$(grep -L -x 'BENCH PASS' $(1))"; \
   echo "$(words $(1)) runs passed"
 
 .PHONY: bench clock_ctrl ebuf_depth status_permit FORCE
-bench: $(BENCH_LOGS) $(DEPTH_LOGS)
+bench: $(BENCH_LOGS) $(DEPTH_LOGS) $(STATUS_LOGS)
 	@$(call check_logs,$^)
 
 ebuf_depth: $(DEPTH_LOGS)
@@ -89,8 +87,7 @@ $(DEPTH_LOGS): $(BENCH_DIR)/ebuf_depth_%.log: $(BENCH_RTL) $(DEPTH_FILES) FORCE
 	-$(SIM_CMD) $(KIT_MODELS) $(BENCH_RTL) $(DEPTH_FILES) --top ebuf_depth_tb +seed=$* +period_ns=$(PERIOD_NS) > $@ 2>&1
 	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|ebuf_depth seed $*: |'
 
-$(STATUS_LOGS): $(BENCH_DIR)/status_permit_%.log: FORCE
+$(STATUS_LOGS): $(BENCH_DIR)/status_permit_%.log: $(BENCH_RTL) $(STATUS_FILES) FORCE
 	@mkdir -p $(BENCH_DIR)
-	@test -s $(ECO_SRC)/tests/status_permit_tb.sv || { echo "no patched copy in $(ECO_SRC): make eco1-src"; exit 1; }
-	-$(SIM_CMD) $(KIT_MODELS) $(STATUS_FILES) --top status_permit_tb +seed=$* +period_ns=$(PERIOD_NS) > $@ 2>&1
+	-$(SIM_CMD) $(KIT_MODELS) $(BENCH_RTL) $(STATUS_FILES) --top status_permit_tb +seed=$* +period_ns=$(PERIOD_NS) > $@ 2>&1
 	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|status_permit seed $*: |'
