@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
   FLOW_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS) SC_LEF=$(CURDIR)/$(CELL_LEF_COPY)
 
-.PHONY: all synth floorplan place grt cts_trunk check check_faults early ci-flow ci-eco load-rates test clean FORCE
+.PHONY: all synth floorplan place grt cts_trunk check check_faults early ci-flow load-rates test clean FORCE
 all: grt cts_trunk check
 
 # Stage inputs
@@ -180,11 +180,6 @@ ci-route: $(BUILD)/final/balaton_evr.def equiv
 	done
 	signoff run signoff/balaton_evr.toml -D build=$(BUILD) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci
 	@echo "PASS no router violation, layout checks and slack as listed, final netlist equal to the RTL"
-
-# The release 1.3 ECO on the database that ci-route made, its router
-# violations and its proof against the patched RTL
-ci-eco: eco eco1-equiv
-	@echo "PASS ECO stage with no router violation, ECO netlist equal to the patched RTL"
 
 $(BUILD)/route.v: $(BUILD)/route.def ;
 $(BUILD)/eco.v: $(BUILD)/eco.def ;

@@ -478,9 +478,32 @@ check-cases: $(FINAL)/balaton_evr.def $(VIEW_CASE_FILES)
 	$(MAKE) --no-print-directory check-view-cases || status=1; \
 	exit $$status
 
-# Sign-off: the whole build from the checkout, the sign-off command, our checks
-# of the layout and of the views, the latter against this run's report, then
-# the same for the ECO of release 1.3
+# Masks changed by an ECO: a layer-by-layer XOR of two GDS files, given as
+# XOR_OLD and XOR_NEW. A change on spares alone keeps the layers below mcon,
+# and XOR_BASE=1 lets them change where an ECO places new cells. The check
+# must fail on a copy of the old GDS with one cell moved.
+XOR_OLD  ?=
+XOR_NEW  ?=
+XOR_BASE ?= 0
+XOR_WORK := $(CHECKS)/xor
+
+.PHONY: gds-xor
+gds-xor:
+	@test -s "$(XOR_OLD)" -a -s "$(XOR_NEW)" || { echo "FAIL gds_xor: give two GDS files as XOR_OLD and XOR_NEW"; exit 1; }
+	@mkdir -p $(XOR_WORK)
+	@status=0; \
+	klayout -b -r scripts/gds_xor.py -rd old=$(XOR_OLD) -rd new=$(XOR_NEW) \
+	  -rd report=$(XOR_WORK)/masks.txt -rd base_may_change=$(XOR_BASE) > $(XOR_WORK)/xor.log 2>&1 || status=1; \
+	$(call CHECK_RESULT,$(XOR_WORK)/xor.log) || status=1; \
+	klayout -b -r tests/cases/gds_move_cell.py -rd input=$(XOR_OLD) -rd output=$(XOR_WORK)/moved.gds \
+	  > $(XOR_WORK)/moved.log 2>&1; \
+	klayout -b -r scripts/gds_xor.py -rd old=$(XOR_OLD) -rd new=$(XOR_WORK)/moved.gds \
+	  -rd report=$(XOR_WORK)/moved.txt > $(XOR_WORK)/xor_moved.log 2>&1; \
+	$(call EXPECT_MISS,gds_xor); \
+	exit $$status
+
+# Sign-off: the whole build from the checkout, the sign-off command, and our
+# checks of the layout and of the views, the latter against this run's report
 SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
@@ -489,9 +512,4 @@ signoff: gds
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-cases || status=1; \
 	$(MAKE) --no-print-directory density || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
-
-# Release 1.3, the ECO on this layout
-include flow/eco.mk

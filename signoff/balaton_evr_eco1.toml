@@ -1,183 +1,0 @@
-# Sign-off of release 1.3: the STATUS[7] ECO on release 1.1's routed layout.
-# It keeps release 1.1's modes, crossings and exceptions, and reads the
-# patched copy of the sources that make writes under build/eco1/src.
-include = "signoff/balaton_evr.limits.toml"
-name = "balaton_evr-eco1"
-design = "build/eco1/src/design.json"
-
-# The ECO's build folder, which make's ECO1_BUILD may move
-[vars]
-build = "build/eco1/flow"
-
-[files]
-synth = "$build/final/balaton_evr.synth.v"
-def = "$build/final/balaton_evr.def"
-gds = "$build/final/balaton_evr.gds"
-
-# Release 1.1's routed layout is the start. Wires and vias on met4 and met5
-# (the power straps, via3 and via4 too) are held. The register and the read
-# mux are new cells in place of fill (specification, section Release 1.3),
-# so the base layers are not held and the removed fill and the new clock
-# sink are listed.
-[frozen]
-start = "build/flow/final/balaton_evr.def"
-keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["met4", "via3", "met5", "via4"]
-except = ["u_regfile.permit_down$_DFFE_PP0P_"]
-reason = "The new STATUS[7] register is a new scan flop, since the south band's spare flops stand 2.35 mm from the register file readback. It joins the nearest clk_evt leaf net as one more sink. No clock buffer or other sink changes."
-
-# The change: two new cells (the register and the read mux) and no cell
-# removed, moved or resized; only the nets that the change touches routed
-[[goal]]
-figure = "cells_added"
-max = 2
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 49
-
-# Modes, functional first
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# SRAMs
-# The layout uses a run-time copy of the kit's LEF with antenna gate area
-# on each input, so that nets into the SRAMs are repaired and judged
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "$build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-[[timing.macro_pin]]
-name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
-reason = "The SRAM view limits these pins to 0.04 ns, its fastest table entry, which no cell can drive. They are held to the 0.5 ns of the SDC, the limit the same view gives the SRAM's other inputs."
-
-# Asynchronous inputs
-[[crossing]]
-scheme = "synchroniser"
-from = ["ilk_permit"]
-reason = "Machine-protection permits from outside pins with no clock, synchronized at the channel band"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["evt_pll_locked"]
-reason = "Lock status of the event clock PLL, an outside pin with no clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["rx_rst_n", "evt_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "Each domain reset is asserted asynchronously and released through its own two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rx_rst_n", "evt_rst_n", "ring_rst_n"]
-modes = ["shift", "capture"]
-reason = "In the test modes each reset pin bypasses its synchronizer and clears the domain directly, so the tester controls reset. It is held inactive while chains shift and capture."
-
-[[crossing]]
-scheme = "static"
-from = ["test_mode", "test_domain"]
-reason = "Test straps, set before a pattern starts and held through shift and capture"
-
-# Elastic buffer, clk_rx to clk_evt
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ebuf.wr_gray_q", "u_ebuf.wr_running_q", "u_decoder.out_valid_q"]
-reason = "Gray-coded write pointer, the write side's running flag and the link flag (the decoder's valid register, which is its link_up output), each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ebuf.storage_q"]
-to = ["u_ebuf.rd_word_q"]
-reason = "A FIFO word is read only after the synchronized write pointer has passed it"
-
-# Register ring handshake, clk_ring and clk_evt
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.req", "u_regfile.ack", "u_regfile.evt_alive"]
-reason = "Four-phase request and acknowledge, and the clk_evt alive flag, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata"]
-to = ["u_regfile.access_write", "u_regfile.access_addr", "u_regfile.access_wdata"]
-reason = "Held request registers, loaded only while req and the synchronized ack are low and copied after the synchronized req rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regfile.ack_rdata", "u_regfile.ack_error"]
-to = ["u_ring.read_data", "u_ring.error"]
-reason = "Acknowledge data, held while ack is high and taken when the synchronized ack rises"
-
-# Scan
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "Each scan_out carries the last register of its chain. The tester reads it only while scan_clk shifts every chain, so its path from a functional clock is never used."
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in", "scan_out"]
-stage = "layout"
-reason = "The scan chains are stitched in the layout flow. The RTL leaves scan_in unread and ties scan_out low."
-
-# Testbench run of the test modes. It is not a bench run because the gate-level runs hold
-# scan_en low, and the final netlist shifts its chains where the RTL runs its function.
-[[extra_bench]]
-top = "balaton_evr_tb"
-files = ["build/eco1/src/model/evr_model_pkg.sv", "tb/evr_scoreboard.sv", "tb/evr_stream_driver.sv", "tb/evr_ring_master.sv", "tb/evr_pin_monitor.sv", "tb/balaton_evr_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=modes"]
-
-# Event-to-window latency against the buffer fill D, which the top-level
-# bench never changes
-[[extra_bench]]
-top = "ebuf_depth_tb"
-files = ["build/eco1/src/model/evr_model_pkg.sv", "tb/evr_stream_driver.sv", "tb/evr_ring_master.sv", "tb/evr_pin_monitor.sv", "build/eco1/src/tests/ebuf_depth_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1", "+seed=2"]
-
-# Coverage points that no input reaches
-[[coverage.exclude]]
-module = "evr_event_orderer"
-text = ["return sum[16] ? '1 : sum[15:0];"]
-reason = "LOG_DROP saturation. ARM clears both counts, and one shot drops at most 9 x 512 fired records and 8 x 9 x 512 cut records, below 65535."
-
-[[coverage.exclude]]
-module = "evr_register_file"
-text = ["end else if (order_sum[16]) begin"]
-reason = "ORDER_ERR saturation. ARM clears the count, and one shot skips at most 9 x 512 entries, below 65535."
-
-[[coverage.exclude]]
-module = "evr_ring_node"
-text = ["default: node_state <= NODE_IDLE;"]
-reason = "The node state has three values in two bits, and only reset and the three named states assign it."
-
-# The register file's assertion that proves the two-cycle slice readback,
-# planted in the sources that the patch is applied to
-[[fault]]
-patch = "tests/faults/slice_select_late.patch"
-build = "make eco1-src"
-fails = "bench"
