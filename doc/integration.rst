@@ -243,7 +243,9 @@ section Permit down in shot), as an ECO on release 1.1's layout. The ports,
 the pins, the outline, the supply straps and the clock trees are those of
 release 1.1, so the chip's floorplan, grid and clock balance stand. The
 new register is one more sink of a clk_evt leaf, and the clk_evt insertion
-and skew at every corner are release 1.1's to the picosecond.
+and skew at every corner are release 1.1's to the picosecond. Release 1.3
+builds from commit e420acb. From release 1.4, STATUS[7] is in the sources
+and the whole layout is built with it.
 
 The change uses 21 spare gates of the south band (groups 000, 001, 002,
 004 and 009) and two new cells in place of fill: the register,
@@ -254,7 +256,7 @@ gen_slice[2].u_slice.window_count[17] in scan chain 2, which grows to
 1,802 flops.
 
 A layer-by-layer XOR of release 1.1's GDS with release 1.3's
-(``make gds-xor``) gives the masks that change:
+(``make gds-xor`` at commit e420acb) gives the masks that change:
 
 .. list-table::
    :header-rows: 1

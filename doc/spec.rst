@@ -719,54 +719,20 @@ layout corrects:
 Release 1.3
 -----------
 
-Release 1.3 adds STATUS[7], permit down in shot, as an ECO on release 1.1's
-routed layout, as a production block takes a late change. rtl/, tb/, model/,
-constraints/ and flow/ stay as release 1.1 has them, so make rebuilds that
-layout first. The RTL, model and testbench change is the patch
-``eco/release_1_3.patch``, which make applies to a copy of the sources under
-``build/eco1/src`` and synthesizes again, so that the proofs have the new
-register. ``make eco`` then runs ``flow/eco_status.tcl`` and
-``flow/eco_route.tcl`` on release 1.1's final database.
+Release 1.3 added STATUS[7], permit down in shot, as an ECO on release 1.1's
+routed layout, as a production block takes a late change. The RTL, model and
+testbench change was a patch that make applied to a copy of the sources, and
+an ECO stage made the change on release 1.1's final database with 21 spare
+gates of the south band and two new cells, the register and a readback mux.
+Only the 49 changed nets were routed, below met4, with every other wire held.
+The south band's own spare flops stand 2.35 mm from the register file, and
+a register made from one missed setup (run R30). The correction of the spare
+plan is given under Spare cells. Release 1.3 builds from commit e420acb,
+whose specification describes the ECO in full.
 
-The change is 21 spare gates, a new scan flop for the register and a new mux
-for the readback:
-
-* The register file's readback is found by query: the buffer ahead of
-  csr_read[7]'s D pin. Its input, csr_word[csr_index][7], is 0 at index 2,
-  so a mux in front of the buffer picks permit_down when csr_index is 2 and
-  passes the old data otherwise.
-* Every input of the new logic is a register of the design, taken at the
-  register's Q net or at a copy one to three buffers or inverters behind it,
-  whichever passes nearest to the gate, with a small driver or a met4 wire
-  counted against it. Such a net only gains a pin and keeps its wire.
-* The gates are placed together on the south band's spares within 400 um of
-  the readback that have open pins, by annealing on the length of each net
-  weighted by its driver: a nor2_2 may drive a third of what a buf_2
-  drives, about 220 um at 0.45 ns of slew at the slow corner. Buffers after
-  the weak gates carry the long nets. The spares used lie in the south
-  band's groups 000, 001, 002, 004 and 009.
-* The register is a new sdfrtp_2 named as synthesis names the RTL register
-  (``u_regfile.permit_down$_DFFE_PP0P_``), so that the proofs pair it. Its
-  clock, reset and scan enable come from the nets of the nearest register
-  file flop, a leaf of each tree, and it is spliced into a clk_evt chain
-  between the two neighbouring flops where the detour is least: chain 2,
-  between u_orderer.log_count_q[6] and gen_slice[2].u_slice.window_count[17],
-  which grows to 1,802 flops (*Integrating BALATON-EVR*, section Test).
-* New cells take the nearest run of fill cells that is wide enough and over
-  which no held met1 lies (a small cell needs only open pins), and what is
-  left of the last fill cell is filled again.
-
-Only the 49 changed nets are routed. Every other net's wire is set aside
-during the route and stands in as fixed special wiring of the same shapes,
-so the router cannot move it, and goes back unchanged afterwards. Changed
-nets are kept to met1-met3, and antenna faults are mended with metal alone,
-so met4, via3, met5 and via4 do not change at all. The two new cells and
-the fill around them change the base layers at two places.
-
-The south band's own spare flops stand 2.35 mm away in the channel band, and
-a register made from one missed setup by 2.94 ns at the slow corner, with
-5.36 ns of slew against 0.5 ns (run R30). The correction of the spare plan
-is given under Spare cells.
+From release 1.4, STATUS[7] is in the sources: the register file, the
+reference model and the STATUS[7] testbench (``tests/status_permit_tb.sv``).
+make builds the whole layout with it.
 
 RTL freeze
 ----------
@@ -809,4 +775,5 @@ The reference model follows this document cycle by cycle from the match
 cycle onward. The testbench drives the stream, the ring and the permits,
 predicts every pin and every log record from the model, and checks each pulse
 edge against the log. Its runs are listed in *BALATON-EVR design review*
-beside the findings they cover.
+beside the findings they cover. STATUS[7] has a testbench of its own, which
+reads the bit over the ring at known cycles and runs with the top-level runs.
