@@ -18,19 +18,37 @@ LAYOUT_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) BACKEND_SDC=$(abspath $(BACKEND_SDC)
                SRAM_LIB=$(SRAM_COPY)
 
 # Clock trees
-# The first delay cell ahead of a tap gives about 0.34 ns at the slow corner,
-# since it drives the tap's large inverter.
+# The clk_evt trunk's nodes are four clkinv_16 every 1.2 mm, its root node two
+# clkbuf_16. A branch that reaches its region early waits behind clkbuf_8
+# cells, a tap behind clkdlybuf4s50_1 and then clkbuf_4 cells, about 1.0 and
+# 0.34 ns each at the slow corner.
+CTS_TRUNK_CELL    ?= sky130_fd_sc_hd__clkinv_16
+CTS_TAP_INVERTER  ?= sky130_fd_sc_hd__clkinv_8
+CTS_TRUNK_WIDTH   ?= 4
+CTS_ROOT_WIDTH    ?= 2
+CTS_TRUNK_SPACING ?= 1200
+CTS_TAP_TILE      ?= 200
+CTS_TAP_ON_TRUNK  ?= 1
 CTS_SETTINGS = \
   PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
   SKIP_CTS_REPAIR_TIMING=1 \
   BACKEND_SDC=$(abspath $(BACKEND_SDC)) \
-  CTS_TRUNK_CELL=sky130_fd_sc_hd__clkinv_16 \
-  CTS_TRUNK_BUFFER=sky130_fd_sc_hd__clkbuf_16 \
-  CTS_TRUNK_SPACING=1200 \
-  CTS_TRUNK_LEVELS=6 \
-  CTS_TRUNK_SHIFT=600 \
+  CTS_ROOT_CELL=sky130_fd_sc_hd__clkbuf_16 \
+  CTS_ROOT_WIDTH=$(CTS_ROOT_WIDTH) \
+  CTS_TRUNK_CELL=$(CTS_TRUNK_CELL) \
+  CTS_TRUNK_WIDTH=$(CTS_TRUNK_WIDTH) \
+  CTS_TRUNK_SPACING=$(CTS_TRUNK_SPACING) \
+  CTS_TAP_CELL=sky130_fd_sc_hd__clkbuf_16 \
+  CTS_TAP_INVERTER=$(CTS_TAP_INVERTER) \
+  CTS_TAP_TILE=$(CTS_TAP_TILE) \
+  CTS_TAP_ON_TRUNK=$(CTS_TAP_ON_TRUNK) \
   CTS_CONTROLLER_BUFFER=sky130_fd_sc_hd__clkbuf_8 \
+  CTS_BRANCH_DELAY_CELL=sky130_fd_sc_hd__clkbuf_8 \
+  CTS_BRANCH_DELAY=0.3 \
+  CTS_BRANCH_TOLERANCE=0.2 \
+  CTS_TAP_LONG_CELL=sky130_fd_sc_hd__clkdlybuf4s50_1 \
+  CTS_TAP_LONG_DELAY=1.0 \
   CTS_TAP_DELAY_CELL=sky130_fd_sc_hd__clkbuf_4 \
   CTS_TAP_DELAY=0.34 \
   CTS_TAP_TOLERANCE=0.05 \
