@@ -19,8 +19,10 @@ R5-9 and R5-10. The gating was not adopted, since its layout did not close,
 and its fixes stand in the gated RTL and flow of commits f705594 to 611028f,
 where the runs in the last column were made. A sixth review worked cases
 through the plan of the release 1.3 ECO (STATUS[7], permit down in shot)
-before the ECO was written and added R6-1 to R6-7. The test or run in the
-last column is the one that shows the fix.
+before the ECO was written and added R6-1 to R6-7. A seventh review worked
+cases through the clk_evt tree of release 1.4 (the specification's section
+on the clk_evt tree) and added R7-1 to R7-13. The test or run in the last
+column is the one that shows the fix.
 
 First review
 ------------
@@ -527,3 +529,117 @@ Sixth review
      - The gates are placed together on the spares, with buffers after the
        weak gates on the long nets
      - Sign-off's electrical check on the ECO (worst ECO net 0.43 ns in R30)
+
+Seventh review
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - With 4.5 ns of output delay on the trigger pins, counted from the
+       clock's edge at the port, a register clocked 3.04 ns or later at ss
+       misses setup into the pin, so the 4.0 ns target would fail it by 1 ns
+     - high
+     - None needed. The port budgets count from the mean clock arrival at
+       the registers (the constraints' port section), so the insertion delay
+       moves the budget with it. The case holds for a chip that times the
+       pins from the clock's own pin
+     - Sign-off's slack and port budget checks in every mode
+   * - R7-2
+     - A root of four clkbuf_16 driving the first nodes of three branches
+       (three nodes of four clkinv_16, 0.46 pF with their wires) has 0.42
+       to 0.83 ns of slew at ss, against 0.5 ns
+     - high
+     - The root drives the band's node of inverters, a node of buffers for
+       the south band and one buffer for the orderer strip, about 0.2 pF
+     - Own clock slew check at every corner and mode
+   * - R7-3
+     - A delay cell ahead of a branch's first node drives that node:
+       clkdlybuf4s50_1 (0.098 pF limit) into a node of four clkinv_16 gives
+       2.2 ns of slew
+     - high
+     - Branches wait behind clkbuf_8 cells, and the branches that wait start
+       from buffers with light inputs
+     - Own clock slew check; the tree stage of R32
+   * - R7-4
+     - A step of 0.22 to 0.41 ns (clkbuf_4) cannot meet a 0.05 ns window.
+       A tap one cell short overshoots and becomes the latest, and every tap
+       is then padded again
+     - medium
+     - A short cell goes in only where the tap is early by a whole cell, so
+       no tap passes the latest unpadded one; taps stay early by up to one
+       cell, within the skew limit
+     - Own clock report (skew at ss)
+   * - R7-5
+     - Padding a tap lightens the trunk, which moves the latest tap earlier
+       by about 0.06 ns, so the taps padded before are then late
+     - medium
+     - Each round takes as its target the latest tap that has no delay
+       cell, after legalizing the round's new cells
+     - The tree stage of R32
+   * - R7-6
+     - Balancing on placement estimates misses the routed wire by -0.25 to
+       +0.09 ns, five times the window
+     - medium
+     - A tree is adopted only routed and extracted, and the release
+       layout's figures are taken from sign-off's extraction
+     - Own clock report on the release layout
+   * - R7-7
+     - A tap measured at its own pin leaves an SRAM 0.71 to 0.84 ns ahead of
+       the registers that drive its address
+     - medium
+     - Every tap is measured at the mean arrival of the register and SRAM
+       clock pins below it
+     - Sign-off's slack into the SRAM pins
+   * - R7-8
+     - The south band's middle line lies inside the log SRAMs' rows, which
+       block met1 to met4, so the branch cannot be routed where it is drawn
+       and the channel runs have no feed point
+     - medium
+     - The branch passes the log SRAMs in the channel between them and the
+       array, and each channel run starts from the nearest point of it
+     - The tree stage of R32; sign-off's routing check
+   * - R7-9
+     - The SRAM's timing is typical only, so its ss figures are optimistic,
+       and its tables stop at 0.04 ns of clock and address slew
+     - medium
+     - The SRAM figures are marked as estimates. The run-time copy of its
+       view drops the 0.04 ns limit and the constraints keep their own
+       (specification, floorplan section)
+     - Sign-off's macro pin limits
+   * - R7-10
+     - The plan names no clock slew limit or corner
+     - low
+     - The specification names the constraints' 0.5 ns limit, met at every
+       clock pin, corner and mode
+     - Own clock slew check
+   * - R7-11
+     - The 0.5 ns left for a gate level cannot stand with R7-1, and near the
+       entry a gate could take the place of padding
+     - low
+     - R7-1 does not hold for this block. The specification notes that a gate
+       near the entry replaces padding
+     - None (documentation)
+   * - R7-12
+     - Column 3's clk1 pins have no channel east of them, and the plan does
+       not say which branch takes the registers in the array's channels
+     - low
+     - The specification states it: an SRAM pin takes the nearest run of
+       any branch (column 3's clk1 pins the band's run beside the array),
+       and a register in the array the nearest tap
+     - The tree stage of R32
+   * - R7-13
+     - Skew over every sink includes the controller's own flops, about 3 ns
+       ahead of the tree
+     - low
+     - The controller's flops hang on their own buffer at the port, outside
+       the tree, and the own clock report measures skew over the pins below
+       the controller's OR
+     - Own clock report

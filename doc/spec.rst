@@ -638,10 +638,124 @@ gathered 3,343 sinks under a 1.2 ns local tree, to which the trunk delays
 every other tap (R24). *R21 to R25 Slice logic beside its SRAM* records the runs,
 and commit a1f0e3f holds the flow of that arrangement.
 
-clk_evt enters on the south edge beside the keep-out. Its insertion budget of
-4.5 ns is split into 1.0 ns for the controller, 2.0 ns for a scripted trunk
-and 1.1 ns for the local tree. The channel band gets its own balanced branch,
-so its output registers lie within 0.3 ns of their mean arrival.
+The clk_evt tree
+~~~~~~~~~~~~~~~~
+
+clk_evt enters on the south edge at (2414, 0) um, beside the keep-out, and
+the farthest register lies in the north-west corner of the channel band,
+4.725 mm away in Manhattan distance. Releases 1.0 to 1.3 split the 4.5 ns
+insertion limit into 1.0 ns for the controller, 2.0 ns for a scripted trunk
+and 1.1 ns for the local tree, and built the trunk as an H-tree from the
+centre of the sinks. The path to their latest register splits as follows
+(release 1.1, R26 layout, routed and extracted at ss, own report
+``scripts/clock_path_split.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget
+     - R26
+   * - Controller, from the pin to the OR's output
+     - 1.0 ns
+     - 0.775 ns
+   * - Trunk: root buffer, spine, six H-tree levels and the tap
+     - 2.0 ns
+     - 2.553 ns
+   * - Balancing delay ahead of the tap
+     -
+     - 0.344 ns
+   * - Local tree below the tap, three levels
+     - 1.1 ns
+     - 0.734 ns
+   * - Insertion
+     - 4.5 ns
+     - 4.406 ns
+
+The trunk runs 3.85 mm to that register through nine stages, about 0.43 mm
+a stage, and spends 0.66 ns per mm. The spine reaches the orderer strip,
+beside the entry, only after running to the die's centre and back.
+
+The floor follows from the routed trunk itself. A fit of the 85 clkinv_16
+stages of R26's trunk (delay against the Manhattan length of the run, met3
+and met4 at twice width and spacing, ss) gives 0.153 + 0.199 L + 0.088 L^2 ns
+for L in mm, so the best repeated wire has a repeater every 1.32 mm and
+costs 0.431 ns per mm (``scripts/clock_floor.tcl``). The floor is the
+controller, that wire over 4.725 mm and one local level of 0.331 ns (the
+last stage of R26's latest path): 0.775 + 2.035 + 0.331 = 3.141 ns. Wider
+repeaters lower the wire's cost further, and the trunk-only run R07 measured
+0.2 to 0.27 ns per mm with four inverters joined.
+
+From release 1.4 the tree aims at 4.0 ns, routed and extracted at ss, so
+that 0.5 ns stays under the limit for one clock-gate level. The split is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget from release 1.4
+   * - Controller, from the pin to the OR's output
+     - 0.9 ns
+   * - Trunk: root node, branch nodes and the tap
+     - 2.1 ns
+   * - Local tree below the tap
+     - 0.8 ns
+   * - Left for balancing and routing
+     - 0.2 ns
+   * - Target
+     - 4.0 ns
+   * - Left for a clock-gate level, to the limit
+     - 0.5 ns
+
+The trunk is built by ``flow/cts.tcl`` from where the sinks lie. It finds
+the slice array, its channels, the log SRAMs and the keep-out from the
+database, and sorts the controller's sinks into regions by position: the
+channel band north of the array, the orderer strip east of it, the south
+band below it, the slice SRAM clock pins, and the few registers left in the
+array's channels. The OR drives a root node of two clkbuf_16 beside it, and
+the root node drives a branch for each region:
+
+* the channel band's branch runs north beside the array's east edge and then
+  west along the middle of the band, the shortest way to its far end,
+* the orderer strip's branch clears the keep-out and runs north through the
+  middle of the strip,
+* the south band's branch runs west along the middle of the band and passes
+  the log SRAMs in the channel between them and the array, since they block
+  met1 to met4,
+* a run up each channel of the array, fed from the nearest point of the
+  south band's branch, carries the slice SRAM clock pins.
+
+No branch passes the die's centre. A node is four clkinv_16 with their
+inputs and outputs joined, and the nodes stand every 1.2 mm on met3 and met4
+at twice the width and spacing. The band's first node hangs on the root
+itself. The south band's first node is four clkbuf_16 and the orderer's
+branch starts from one clkbuf_16, since both wait for the band anyway and
+their light inputs keep the root's load near 0.2 pF. Each region is cut into
+tiles of 200 um, and each tile's sinks get one tap on the nearest point of
+their branch: a clkbuf_16, or a clkinv_8 where the run carries the clock
+inverted. Each SRAM clock pin gets a tap of its own on the nearest run of
+any branch (the clk1 pins of the array's east column take the band's run
+beside it), and a register in the array's channels joins the nearest tap.
+The tree builder makes only the trees below the taps.
+
+The branches are then balanced at ss on placement estimates, each measured
+at the mean arrival of the register and SRAM clock pins below it. A branch
+that reaches its region early gets clkbuf_8 cells ahead of its first node,
+until its latest register is within 0.2 ns of the latest branch's. Each tap
+then gets long delay cells (clkdlybuf4s50_1, about 1.0 ns) and then short
+ones (clkbuf_4, about 0.3 ns), each only where the tap is early by more than
+a whole cell on the latest tap that has no delay cell. New cells are
+legalized before each round is measured, since padding a tap moves the
+others. So no tap passes the latest natural one, and a tap stays early by
+less than one short cell. Routing moves the figures, so a tree is judged
+only routed and extracted. The channel band's taps share one branch and one
+tile size, and its output registers arrive within the 0.3 ns of their mean
+that the plan allows. Near the entry a clock gate would take the place of
+part of a tap's padding, so the 0.5 ns left under the limit is needed only
+by gates in the channel band.
+
+Every clock pin of every tree must meet the constraints' slew limit of
+0.5 ns at each corner and mode, and the tree is built to meet it at ss.
 
 Spare cells
 ~~~~~~~~~~~
