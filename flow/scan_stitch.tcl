@@ -364,9 +364,16 @@ proc move_root {root x y} {
       if {![$iterm isInputSignal] || $pin in {CLK SCD SCE RESET_B SET_B} || [$iterm getNet] eq "NULL"} {
         continue
       }
+      # Buffers that synthesis put between the flops and the root's driver
+      # go with them, or the release crosses the die through them
+      set chain {}
       set source [driver_of [$iterm getNet]]
+      while {$source ne "" && [regexp {__(clk)?(buf|bufbuf|inv|bufinv)_\d+$} [[[$source getInst] getMaster] getName]]} {
+        lappend chain [$source getInst]
+        set source [driver_of [[[$source getInst] findITerm A] getNet]]
+      }
       if {$source ne "" && [[[$source getInst] getMaster] isSequential] && [$source getInst] ni $moved} {
-        lappend moved [$source getInst]
+        lappend moved {*}$chain [$source getInst]
         lappend pending [$source getInst]
       }
     }
