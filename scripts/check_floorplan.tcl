@@ -329,9 +329,10 @@ proc scan_loads {net} {
   return $loads
 }
 
+# Spare scan flops stay out of the chains
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match spare_* [plain_name $inst]]} {
     incr scan_flops
   }
 }

@@ -96,9 +96,10 @@ proc clock_domain {flop} {
   return [expr {[llength $functional] == 1 ? [lindex $functional 0] : "unknown([join $ports ,])"}]
 }
 
+# Spare scan flops stay out of the chains
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match spare_* [plain_name $inst]]} {
     incr scan_flops
   }
 }
