@@ -436,6 +436,8 @@ own-checks: $(FINAL)/balaton_evr.def
 	$(call CHECK_RESULT,$(CHECKS)/hold_buffers.log) || status=1; \
 	FINAL_DB=$(BUILD)/final.odb $(call PNR_RUN,scripts/tie_neighbours.tcl) > $(CHECKS)/tie_neighbours.log 2>&1 || status=1; \
 	$(call CHECK_RESULT,$(CHECKS)/tie_neighbours.log) || status=1; \
+	$(CHECK_ENV) $(call PNR_RUN,scripts/spare_reach.tcl) > $(CHECKS)/spare_reach.log 2>&1 || status=1; \
+	$(call CHECK_RESULT,$(CHECKS)/spare_reach.log) || status=1; \
 	for stage in floorplan routed; do \
 	  log=$(CHECKS)/utilization.$$stage.log; \
 	  STAGE=$$stage FLOORPLAN_DB=$(BUILD)/floorplan.odb SYNTH_NETLIST=$(BUILD)/synth/balaton_evr.v $(CHECK_ENV) \
@@ -477,6 +479,12 @@ check-cases: $(FINAL)/balaton_evr.def $(VIEW_CASE_FILES)
 	FINAL_DB=$(BUILD)/final.odb FAULTY_DB=$(FAULTS)/tie.odb $(call PNR_RUN,tests/cases/tie_neighbour_fault.tcl) > $(FAULTS)/tie_fault.log 2>&1; \
 	FINAL_DB=$(FAULTS)/tie.odb $(call PNR_RUN,scripts/tie_neighbours.tcl) > $(FAULTS)/tie_neighbours.log 2>&1; \
 	$(call EXPECT_MISS,tie_neighbours); \
+	FINAL_DB=$(BUILD)/final.odb FAULTY_DB=$(FAULTS)/spare.odb $(call PNR_RUN,tests/cases/spare_fault.tcl) > $(FAULTS)/spare_fault.log 2>&1; \
+	$(CHECK_ENV) FINAL_DB=$(FAULTS)/spare.odb $(call PNR_RUN,scripts/spare_reach.tcl) > $(FAULTS)/spare_reach.log 2>&1; \
+	$(call EXPECT_MISS,spare_reach); \
+	for check in "spare reach south" "spare pins"; do \
+	  grep -q "^FAIL $$check" $(FAULTS)/spare_reach.log || { echo "spare_reach missed its planted fault: $$check"; status=1; }; \
+	done; \
 	FINAL_DB=$(BUILD)/final.odb FAULTY_DB=$(FAULTS)/cells.odb $(call PNR_RUN,tests/cases/cell_area_fault.tcl) > $(FAULTS)/cell_fault.log 2>&1; \
 	STAGE=routed $(CHECK_ENV) FINAL_DB=$(FAULTS)/cells.odb $(call PNR_RUN,scripts/utilization.tcl) > $(FAULTS)/utilization.log 2>&1; \
 	$(call EXPECT_MISS,utilization); \
