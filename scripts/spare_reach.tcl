@@ -119,7 +119,6 @@ if {!$routed} {
 
 # Spare pins, their groups and their nets, in buckets of 20 um
 set bucket [expr {20 * $dbu}]
-set coarse [expr {50 * $dbu}]
 proc buckets {x0 y0 x1 y1 size} {
   set keys {}
   for {set column [expr {$x0 / $size}]} {$column <= $x1 / $size} {incr column} {
@@ -131,15 +130,12 @@ proc buckets {x0 y0 x1 y1 size} {
 }
 
 set pins {}
-array set group_cells {}
+array set group_sizes {}
 foreach inst $spares {
   regexp {^(spare_[a-z]+_\d+)_} [plain $inst] -> group
   set box [$inst getBBox]
   set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-  incr group_cells($group)
-  foreach key [buckets [$box xMin] [$box yMin] [$box xMax] [$box yMax] $coarse] {
-    set near_spares($key) 1
-  }
+  incr group_sizes($group)
   foreach key [buckets [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}] $bucket] {
     lappend spare_cells($key) $cell
   }
@@ -156,7 +152,32 @@ foreach inst $spares {
 }
 
 # Met1 of every net near the spares: wires, and the met1 of contacts (li1)
-# and vias (met1), by their lowest layer
+# and vias (met1), by their lowest layer. openroad's Tcl has no iterator of
+# wire shapes, so there the shapes come from the wire's paths, which leave
+# out the small patches that fill a minimum area.
+proc met1_shapes {wire} {
+  set found {}
+  if {[info commands odb::dbWireShapeItr] ne ""} {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      lappend found {*}[met1_shape $shape]
+    }
+  } else {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        lappend found {*}[met1_shape [odb::dbWirePathShape_shape_get $item]]
+      }
+    }
+  }
+  return $found
+}
+
 proc met1_shape {shape} {
   if {[$shape isVia]} {
     set via [$shape getTechVia]
@@ -167,35 +188,21 @@ proc met1_shape {shape} {
   } else {
     set layer [[$shape getTechLayer] getName]
   }
-  return [expr {$layer in {li1 met1} && ($layer eq "met1" || [$shape isVia]) ? $layer : ""}]
+  if {$layer ni {li1 met1} || ($layer eq "li1" && ![$shape isVia])} {
+    return {}
+  }
+  return [list [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
 }
 
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
-  set box [$wire getBBox]
-  set near 0
-  foreach key [buckets [$box xMin] [$box yMin] [$box xMax] [$box yMax] $coarse] {
-    if {[info exists near_spares($key)]} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} {
-    continue
-  }
   set id [$net getId]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    set layer [met1_shape $shape]
-    if {$layer eq ""} {
-      continue
-    }
-    set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $id]
+  foreach item [met1_shapes $wire] {
+    set layer [lindex $item 0]
+    set rect [concat [lrange $item 1 4] $id]
     foreach key [buckets {*}[lrange $rect 0 3] $bucket] {
       if {[info exists spare_cells($key)]} {
         lappend met1($key) $rect
@@ -307,7 +314,7 @@ foreach entry $pins {
   }
 }
 result [expr {[llength $covered] == 0}] [format "spare pins: %d pins of %d spare cells in %d groups, %d covered by met1 of another net%s" \
-  [llength $pins] [llength $spares] [array size group_cells] [llength $covered] \
+  [llength $pins] [llength $spares] [array size group_sizes] [llength $covered] \
   [expr {[llength $covered] ? ", first [join [lrange $covered 0 4] {, }]" : ""}]]
 
 # Connected pins reached by their own net: a contact on the pin's li1, or
