@@ -265,8 +265,7 @@ proc median {values} {
 # Sinks below the controller, by region
 # The channel band lies north of the slice array, the orderer strip east of
 # it, and the south band below it. SRAM clock pins inside the array get taps
-# of their own; the few registers that stand in the array's channels join
-# the nearest tap.
+# of their own, and so do the few registers that stand in its channels.
 set root_net [output_net u_clkctl_evt.u_clock_or X]
 set sinks [loads_of $root_net]
 array set region_sinks {band {} orderer {} south {} sram {} array {}}
@@ -417,18 +416,25 @@ foreach entry $region_sinks(sram) {
   lassign $entry sink x y
   make_tap sram_[llength $taps] $x $y [lindex [nearest_segment $x $y $branches(sram)] 0] [list $sink]
 }
+# Registers in the array's channels, the clk_evt reset's synchronizer at
+# the centre hub among them, get taps of their own by tile on the nearest
+# run, since below an SRAM's tap they made it the latest
+array unset tiles
 foreach entry $region_sinks(array) {
   lassign $entry sink x y
-  set best ""
-  foreach tap $taps {
-    set distance [expr {abs($x - [lindex $tap 2]) + abs($y - [lindex $tap 3])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [lindex $tap 1]
-      set best_distance $distance
-    }
+  lappend tiles([expr {$x / $tile}],[expr {$y / $tile}]) $entry
+}
+foreach key [lsort [array names tiles]] {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $tiles($key) {
+    incr sum_x [lindex $entry 1]
+    incr sum_y [lindex $entry 2]
   }
-  $sink disconnect
-  $sink connect $best
+  set x [expr {$sum_x / [llength $tiles($key)]}]
+  set y [expr {$sum_y / [llength $tiles($key)]}]
+  lassign [nearest_segment $x $y $branches(sram)] feed feed_x feed_y
+  make_tap array_[string map {, _} $key] $feed_x $feed_y $feed [lmap entry $tiles($key) {lindex $entry 0}]
 }
 $root_net setSigType CLOCK
 set tap_nets [lmap tap $taps {lindex $tap 1}]
