@@ -761,11 +761,8 @@ Spare cells
 ~~~~~~~~~~~
 
 The layout carries spare cells, so that a fix after release can be made in
-metal alone. They take 1% of the standard-cell area after global placement
-and are spread over four regions in proportion to each region's logic area,
-with at least one group each. A region is found by the hierarchy of its
-cells, and its groups stand beside evenly spaced cells of that region, so
-they follow its logic.
+metal alone. They are added after global placement, in groups, over four
+regions that are found by the hierarchy of their cells.
 
 .. list-table::
    :header-rows: 1
@@ -773,62 +770,112 @@ they follow its logic.
    * - Region
      - Logic (hierarchy)
      - Groups
-     - Flops and clock gate on
+     - Spare flops
    * - Channel band
      - gen_chan, gen_slice
-     - 107
-     - clk_evt
+     - Share of 1% of the standard-cell area, beside evenly spaced cells
+     - Four dfrtp_1 in the middle group, on clk_evt
    * - Orderer strip
      - u_orderer
-     - 90
-     - clk_evt
+     - Share of the 1%, on a grid, and more for reach
+     - Two sdfrtp_1 in every group, on clk_evt
    * - South band
      - u_regfile, u_timebase, u_ring, u_interlock, u_ebuf and the clk_evt
        and clk_ring reset synchronizers
-     - 10
-     - clk_evt
+     - One for every 5,000 um2 of logic, on a grid, and more for reach
+     - Two sdfrtp_1 in every group, on clk_evt
    * - Decoder
      - u_decoder and the clk_rx reset synchronizer
-     - 2
-     - clk_rx
+     - Share of the 1%, beside evenly spaced cells
+     - Four dfrtp_1 in the middle group, on clk_rx
 
 A group is one tie cell (conb_1) and ten gates: two inv_2, two buf_2, two
-nand2_2, two nor2_2, one mux2_2 and one a21oi_2. The middle group of each
-region also holds four reset flops (dfrtp_1) and one clock gate
-(sdlclkp_1), whose clock pins hang on the root of their domain's tree, so
-they are clocked, tapped and balanced like any other sink. Every input is
-tied to the group's tie cell (RESET_B high, all others low) and every output
-is left open. In run R16 this gave 209 groups and 2,319 cells, 14,335 um2.
-The names start with ``spare_<region>_<group>_`` and end in the cell kind
-and an index (``spare_band_056_mux2_0``), and the tie nets are
+nand2_2, two nor2_2, one mux2_2 and one a21oi_2. The 1% is shared out in
+proportion to each region's logic area, and each region also has one clock
+gate (sdlclkp_1). The spare flops and clock gates hang on the root of their
+domain's tree, so they are clocked, tapped and balanced like any other sink.
+Every input is tied to the group's tie cell (RESET_B high, all others low)
+and every output is left open. The names start with
+``spare_<region>_<group>_`` and end in the cell kind and an index
+(``spare_south_012_sdfrtp_1``), and the tie nets are
 ``spare_<region>_<group>_lo`` and ``_hi``. The gates are dont_touch, so no
 repair removes them. The flops and clock gates are left free, because the
 tree builder refuses a dont_touch sink.
 
-The first ECO (release 1.3) found three faults in this plan, which the next
-layout corrects:
+Every group of the orderer strip and the south band holds two scan flops,
+so that a spliced register needs no mux and stands beside the logic that it
+joins. Their groups stand on a square grid over the region's logic. A square
+holds one group's share of the logic at the density that the region's own
+cells see in 50 um bins (a pitch of 130 um for the south band and 143 um for
+the orderer on release 1.1's floorplan), and every square that holds half a
+share or more gets a group at the member nearest its centre. The south
+band's share is 5,000 um2, so that the register file's small cells have
+spares close by. Every register of the two regions must lie within 100 um of
+a free spare scan flop, measured between cell centres. A register left
+farther than 80 um from every group gets a group of a tie cell and two scan
+flops alone, beside the register near it that brings the most others into
+reach. The 20 um kept back covers legalization. The clock gates of these
+regions stand in the grid group nearest the middle of their logic.
 
-* The middle group is the middle one in name order, so a region's flops
-  stand wherever that name falls. The south band's flops fell on
-  u_interlock's decision registers in the channel band, at (880, 1994) um,
-  2.35 mm from the register file that they were meant for, with no spare
-  between them. A south-band register cannot be made from them (run R30).
-  The next layout gives every group of the south band and of the orderer
-  strip two scan flops (sdfrtp_1) of its own, so that a spliced register
-  needs no mux and stands beside the logic that it serves.
-* Held met1 of other nets covers the pins of some spares, which the
-  router then cannot reach without moving those wires. Of the 80 gates of
-  the south band's eight groups within 400 um of the register file, 10 had
-  no open pin (run R30). The next layout places a met1 routing blockage
-  over each spare group, which an ECO removes before it routes, so that
-  every pin stays open.
-* A small cell of the design can drive no more than a few microns to a
-  spare. The register file's readback took a new mux in free sites beside
-  its o22ai_1, since the nearest spare mux was 50 um away (0.54 ns of slew
-  at the slow corner). Groups are spread by area, so the register file, the
-  densest logic of the south band, has only two groups within 150 um of its
-  readback. The next layout gives the south band one group for every
-  5,000 um2 of its logic, and places them on a grid over it.
+Spares keep one free site on each side in every stage that legalizes, and
+they are fixed from the route on. Each spare then carries a met1 routing
+obstruction between its supply rails, so that no other net's met1 comes over
+or beside a spare pin. The spares' own nets (the tie nets and the clock nets
+of the spare flops) are routed first, with every other net held, and the
+obstruction leaves out only their met1 and its spacing. A pin is open where
+some spot on it, on a 0.17 um pitch, has no met1 of another net and no
+obstruction of another group within 0.225 um, as the release 1.3 ECO judged
+it. The final DEF carries no routing obstruction, since the flow takes them
+all out there, as it does the keep-out's, while the final database keeps
+them. An ECO removes the spare obstructions before it routes.
+
+The plan was taken to a routed layout from release 1.1's floorplan. It gave
+331 groups and 2,313 cells, 24,853 um2 (1.73% of 1,433,396 um2 after global
+placement), and the router left no violation, neither in the route nor in
+the ECO rounds after it. That is 10,518 um2 more than release 1.1's spares,
+0.48 points of utilization, which would take release 1.1's 72.5% after
+routing to 73.0%, at the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Registers
+     - Farthest from a free spare scan flop
+   * - Channel band
+     - 110
+     - -
+     - -
+   * - Orderer strip
+     - 161 (34 on the grid, 127 for reach)
+     - 11,470
+     - 93.3 um
+   * - South band
+     - 59 (8 on the grid, 51 for reach)
+     - 1,585
+     - 82.9 um
+   * - Decoder
+     - 1
+     - -
+     - -
+
+None of the 7,634 spare pins was covered by another net's met1, against 370
+of 6,350 on release 1.1's layout. 28 of the south band's 51 groups for reach
+stand in the channel band, beside south-band registers that the placer puts
+there, such as the register file's slice data.
+
+Releases 1.1 to 1.3 carried an earlier plan: 209 groups and 2,319 cells
+(14,335 um2, 1.00%) spread by area share alone, with the reset flops and the
+clock gate in the middle group of every region and no obstructions. The first
+ECO (release 1.3) found three faults in it (run R30). The middle group was
+the middle one in name order, so the south band's flops fell on
+u_interlock's decision registers in the channel band, 2.35 mm from the
+register file, and a south-band register could not be made from them. Held
+met1 of other nets left 10 of the 80 gates of the south band's eight groups
+within 400 um of the register file with no open pin. The readback took a new
+mux in free sites, since the nearest spare mux stood 50 um from its o22ai_1
+(0.54 ns of slew at the slow corner).
 
 Release 1.3
 -----------
