@@ -84,16 +84,16 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/constraints_again.tcl
 export SCAN_CHAINS           = 16
 export SCAN_EVT_CHAINS       = 14
 
-# Spare cells, 1% of the standard-cell area, in groups by region, and met1
-# kept off them from the route on
-export SPARE_CELLS_TCL     = $(FLOW_DIR)/spare_cells.tcl
-export SPARE_BLOCKAGES_TCL = $(FLOW_DIR)/spare_blockages.tcl
-export SPARE_AREA_PERCENT  = 1
-export SPARE_REGION_FLOPS  = 4
-export SPARE_SCAN_REGIONS  = orderer south
-export SPARE_SCAN_FLOPS    = 2
-export SPARE_REACH         = 100
-export SPARE_GROUP_LOGIC   = south 5000
+# Spare cells, 1% of the standard-cell area in groups by region, and groups
+# of scan flops within reach of every orderer and south-band register
+export SPARE_CELLS_TCL       = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_AREA_PERCENT    = 1
+export SPARE_REGION_FLOPS    = 4
+export SPARE_SCAN_REGIONS    = orderer south
+export SPARE_SCAN_FLOPS      = 2
+export SPARE_REACH           = 100
+export SPARE_ENTRY_CLEARANCE = 40
+export SPARE_GROUP_LOGIC     = south 5000
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -1,5 +1,4 @@
-# Before global routing: layer capacities, antenna values of the SRAM pins
-# and the spare cells' own nets and obstructions
+# Before global routing: layer capacities and antenna values of the SRAM pins
 
 source $::env(TIE_PADDING_TCL)
 
@@ -33,6 +32,3 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 puts "Route: antenna gate area of $gate_area um2 on $pins macro input pins"
-
-# Spare cells
-source $::env(SPARE_BLOCKAGES_TCL)

@@ -5,7 +5,7 @@
 # flops and clock gates stay free, since the tree builder stops on a
 # dont_touch sink.
 
-global block db library dbu reach spare_total spare_area
+global block db library dbu reach spare_total spare_area entry_boxes
 set block [ord::get_db_block]
 set db [ord::get_db]
 set library sky130_fd_sc_hd
@@ -142,10 +142,53 @@ proc spare_ties {inst net_low net_high} {
   }
 }
 
+# Clock and reset entries
+# A group's obstruction and padding beside a clock controller or a pin took
+# the router's way to the clk_evt pin, and the pin's net ran 453 um round
+# them (0.3 ns more insertion at ss). Groups keep SPARE_ENTRY_CLEARANCE from
+# the controllers' cells and the clock and reset pins, and move north out of
+# that box.
+set clearance [expr {round($::env(SPARE_ENTRY_CLEARANCE) * $dbu)}]
+set entry_boxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clk(ctl|mux)_} [spare_name $inst]]} {
+    set box [$inst getBBox]
+    lappend entry_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(clk_\w+|scan_clk|\w+_rst_n)$} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend entry_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set entry_boxes [lmap box $entry_boxes {
+  lassign $box x0 y0 x1 y1
+  list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]
+}]
+proc clear_of_entries {x y} {
+  global entry_boxes
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set moved 0
+    foreach box $entry_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set y [expr {$y1 + 1}]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
 set spare_total 0
 set spare_area 0.0
 proc spare_group {prefix x y cells clock_net} {
   global block spare_total spare_area
+  lassign [clear_of_entries $x $y] x y
   set tie [spare_cell ${prefix}_tie conb_1 $x $y]
   set net_low [odb::dbNet_create $block ${prefix}_lo]
   set net_high [odb::dbNet_create $block ${prefix}_hi]
@@ -238,7 +281,7 @@ proc grid_seeds {members count} {
 # on. The margin of 20 um covers legalization and the flops' place in the
 # group's row.
 proc reach_seeds {registers seeds} {
-  global dbu reach
+  global dbu reach entry_boxes
   set radius [expr {$reach - 20 * $dbu}]
   array set binned {}
   set open {}
@@ -259,19 +302,25 @@ proc reach_seeds {registers seeds} {
     if {[info exists covered([lindex $entry 2])]} {
       continue
     }
+    # A candidate's group stands where the clock entries leave room, and it
+    # reaches from there
     set best {}
     foreach candidate [in_reach $entry binned covered $radius] {
-      set reached [in_reach $candidate binned covered $radius]
+      set box [[lindex $candidate 2] getBBox]
+      set seed [clear_of_entries [expr {[$box xMin] - 12 * $dbu}] [$box yMin]]
+      set reached [in_reach [concat $seed [list {}]] binned covered $radius]
       if {$best eq {} || [llength $reached] > [llength [lindex $best 1]]} {
-        set best [list $candidate $reached]
+        set best [list $seed $reached]
       }
     }
-    lassign $best candidate reached
+    lassign $best seed reached
+    set covered([lindex $entry 2]) 1
     foreach other $reached {
       set covered([lindex $other 2]) 1
     }
-    set box [[lindex $candidate 2] getBBox]
-    lappend added [list [expr {[$box xMin] - 12 * $dbu}] [$box yMin]]
+    if {[llength $reached] > 0} {
+      lappend added $seed
+    }
   }
   return $added
 }
@@ -305,6 +354,7 @@ foreach {region patterns controller} $::spare_regions {
   set clock_net [[[$block findInst $controller.u_clock_or] findITerm X] getNet]
   if {$region in $scan_regions} {
     lassign [grid_seeds $members($region) $groups($region)] pitch seeds
+    set seeds [lmap seed $seeds {clear_of_entries {*}$seed}]
     set sum_x 0
     set sum_y 0
     foreach inst $members($region) {

@@ -4,9 +4,7 @@
 set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left 1 -right 1
 
 # Spare cells keep one site clear on each side too, so that a neighbour's pin
-# contact stays out of reach of a spare's pins at its edge. Their obstructions
-# from the route on also need it: flush against a neighbour, they left the
-# router no legal contact on its pins near the shared edge.
+# contact stays out of reach of a spare's pins at its edge.
 set spare_cells [get_cells -quiet spare_*]
 if {[llength $spare_cells] > 0} {
   set_placement_padding -instances $spare_cells -left 1 -right 1
