@@ -223,43 +223,27 @@ clk_evt at-speed patterns.
 Spare cells
 -----------
 
-From release 1.4 the layout holds about 2,300 spare cells (about 24,900
-um2, 1.7% of the standard-cell area) for metal-only changes, in about 330
-groups over the channel band, the orderer strip, the south band and the
-decoder. A group is a tie cell and two inv_2, two buf_2, two nand2_2, two
-nor2_2, a mux2_2 and an a21oi_2. Every group of the orderer strip and the
-south band also holds two sdfrtp_1 scan flops, and some groups there hold
-only the tie cell and the two flops, so that every register of those regions
-lies within 100 um of a free one. The channel band and the decoder have four
-dfrtp_1 reset flops, and every region has one sdlclkp_1 clock gate. The
-flops and clock gates hang on the root of their domain's clock tree. Inputs
-are tied to the group's tie cell and outputs are open. Their names start
-with ``spare_<region>_<group>_``, and *BALATON-EVR specification*, section
-Spare cells, gives the plan. They are in the netlist, the GDS and the LVS of
-the release.
+From release 1.4 the layout holds 2,342 spare cells (25,652 um2, 1.8% of
+the standard-cell area) for metal-only changes, in 344 groups over the
+channel band, the orderer strip, the south band and the decoder. A group is
+a tie cell and two inv_2, two buf_2, two nand2_2, two nor2_2, a mux2_2 and
+an a21oi_2. Every group of the orderer strip and the south band also holds
+two sdfrtp_1 scan flops, and some groups there hold only the tie cell and
+the two flops, so that every register of those regions lies within 100 um
+of a free one. The channel band and the decoder have four dfrtp_1 reset
+flops, and every region has one sdlclkp_1 clock gate. The flops and clock
+gates hang on the root of their domain's clock tree. Inputs are tied to the
+group's tie cell and outputs are open. Their names start with
+``spare_<region>_<group>_``, and *BALATON-EVR specification*, section Spare
+cells, gives the plan. They are in the netlist, the GDS and the LVS of the
+release.
 
-Each spare cell is fixed and carries a met1 routing obstruction between its
-supply rails, which leaves out only the met1 of its tie and clock nets. The
-obstructions keep every other net's met1 off the spare pins. They are in the
-final database, while the final DEF, the GDS and the abstract LEF do not
-carry them. An ECO on the database removes them first, before it routes,
-since the router cannot reach the spare pins under them. For example, in
-OpenROAD:
-
-.. code-block:: tcl
-
-   set block [ord::get_db_block]
-   foreach obstruction [$block getObstructions] {
-     set box [$obstruction getBBox]
-     if {[[$box getTechLayer] getName] eq "met1" && [$box xMax] < [[$block getDieArea] xMax]} {
-       odb::dbObstruction_destroy $obstruction
-     }
-   }
-
-This leaves the PLL keep-out's obstructions, which end at the die's east
-edge. Releases 1.1 to 1.3 hold 2,319 spare cells (14,335 um2) in 209 groups
-with no obstructions, and release 1.3 used 21 gates of the south band's
-groups.
+The layout carries no routing obstruction over the spares. Some spare pins
+are covered by other nets' met1, as in releases 1.1 to 1.3, and an ECO that
+uses such a pin must route the covering net again. ``make own-checks``
+counts them and names the first ones (build/flow/checks/spare_reach.log). Releases 1.1
+to 1.3 hold 2,319 spare cells (14,335 um2) in 209 groups, and release 1.3
+used 21 gates of the south band's groups.
 
 Release 1.3
 -----------

@@ -817,24 +817,29 @@ flops alone, beside the register near it that brings the most others into
 reach. The 20 um kept back covers legalization. The clock gates of these
 regions stand in the grid group nearest the middle of their logic.
 
-Spares keep one free site on each side in every stage that legalizes, and
-they are fixed from the route on. Each spare then carries a met1 routing
-obstruction between its supply rails, so that no other net's met1 comes over
-or beside a spare pin. The spares' own nets (the tie nets and the clock nets
-of the spare flops) are routed first, with every other net held, and the
-obstruction leaves out only their met1 and its spacing. A pin is open where
-some spot on it, on a 0.17 um pitch, has no met1 of another net and no
-obstruction of another group within 0.225 um, as the release 1.3 ECO judged
-it. The final DEF carries no routing obstruction, since the flow takes them
-all out there, as it does the keep-out's, while the final database keeps
-them. An ECO removes the spare obstructions before it routes.
+Spares keep one free site on each side in every stage that legalizes, so
+that a neighbour's pin contact stays clear of a spare pin at the shared
+edge, and groups keep 40 um from the clock controllers and the clock and
+reset pins, since a group beside the clk_evt pin sent the pin's net 453 um
+round it. A pin is open where some spot on it, on a 0.17 um pitch, has no
+met1 of another net within 0.225 um, as the release 1.3 ECO judged it.
 
-The plan was taken to a routed layout from release 1.1's floorplan. It gave
-331 groups and 2,313 cells, 24,853 um2 (1.73% of 1,433,396 um2 after global
-placement), and the router left no violation, neither in the route nor in
-the ECO rounds after it. That is 10,518 um2 more than release 1.1's spares,
-0.48 points of utilization, which would take release 1.1's 72.5% after
-routing to 73.0%, at the limit.
+The plan of release 1.4 also asked for a met1 routing obstruction over
+every spare group, which an ECO would remove before it routes, so that no
+other net's met1 covers a spare pin. It is not in the layout. An
+obstruction that the group's own tie and clock wires must cross needs those
+nets routed first with every other net held, and that first route cost the
+main route 5 to 6% more wire and 0.3 to 0.45 ns of setup at ss in every
+form tried, over the whole cell, over each whole pin (a pin spans the row,
+so either closes every met1 track across the spare) and over one spot of
+each pin. Spots over the open pins alone need no first route, but the tie
+nets then ran into them and left 795 to 2,686 router violations (run R33).
+So some spare pins are covered by other nets, as in releases 1.1 to 1.3,
+and an ECO must move those wires to reach them.
+
+The plan was taken to the release layout (run R33): 344 groups and 2,342
+cells, 25,652 um2 (1.78% of 1,437,845 um2 after global placement), 11,317 um2
+more than release 1.1's spares.
 
 .. list-table::
    :header-rows: 1
@@ -848,22 +853,21 @@ routing to 73.0%, at the limit.
      - -
      - -
    * - Orderer strip
-     - 161 (34 on the grid, 127 for reach)
+     - 177 (34 on the grid, 143 for reach)
      - 11,470
-     - 93.3 um
+     - 87.3 um
    * - South band
-     - 59 (8 on the grid, 51 for reach)
-     - 1,585
-     - 82.9 um
+     - 56 (7 on the grid, 49 for reach)
+     - 1,586
+     - 91.4 um
    * - Decoder
      - 1
      - -
      - -
 
-None of the 7,634 spare pins was covered by another net's met1, against 370
-of 6,350 on release 1.1's layout. 28 of the south band's 51 groups for reach
-stand in the channel band, beside south-band registers that the placer puts
-there, such as the register file's slice data.
+Many of the south band's groups for reach stand in the channel band, beside
+south-band registers that the placer puts there, such as the register
+file's slice data.
 
 Releases 1.1 to 1.3 carried an earlier plan: 209 groups and 2,319 cells
 (14,335 um2, 1.00%) spread by area share alone, with the reset flops and the
