@@ -347,7 +347,9 @@ set branches(south) [trunk_run south [list [list $root_x $root_y] [list $root_x 
   [list $south_west $south_y]] $trunk_root $root_cell]
 
 # Runs up the array's channels for the SRAM clock pins, each from the point
-# of the south band's branch nearest to the channel
+# of the south band's branch nearest to the channel. Their first nodes are of
+# buffers: two nodes of inverters on one segment of the south band's branch
+# gave 0.84 ns of slew at ss, against 0.5 ns.
 set branches(sram) {}
 foreach channel $channels {
   set top 0
@@ -362,7 +364,7 @@ foreach channel $channels {
   }
   lassign [nearest_segment $channel $array_y0 $branches(south)] feed feed_x feed_y
   lappend branches(sram) {*}[trunk_run channel_[llength $branches(sram)] \
-    [list [list $feed_x $feed_y] [list $channel $feed_y] [list $channel $top]] $feed]
+    [list [list $feed_x $feed_y] [list $channel $feed_y] [list $channel $top]] $feed $root_cell]
 }
 lappend branches(sram) {*}$branches(band) {*}$branches(orderer)
 

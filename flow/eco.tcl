@@ -39,6 +39,7 @@ report_slack before
 
 # Repair, routing and extraction again, by the hook of the tools
 remove_fillers
+tie_neighbour_repair $::eco_route_args
 source $::env(ECO_REPAIR_TCL)
 
 # Long nets routed again can break the antenna rule again

@@ -202,7 +202,7 @@ foreach inst [$block getInsts] {
     dict set branches $name [list [list [$inst findITerm A]] [clock_sinks [[output_of $inst] getNet]]]
   }
 }
-# Long delay cells first, each only where the tap is late by more than a
+# Long delay cells first, each only where the tap is early by more than a
 # whole cell, then short ones to the tolerance.
 set_mode 0 0
 lassign [balance "clk_evt taps, long cells" $branches $::env(CTS_TAP_LONG_CELL) $::env(CTS_TAP_LONG_DELAY) \

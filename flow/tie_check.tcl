@@ -1,8 +1,9 @@
 # Repairs on a routed layout put antenna diodes where they like, beside tie
 # cells too. A diode, a filler and a tap carry no poly contact, so only other
 # cells must keep the site of padding from a tie cell. Every tie cell is
-# checked against its neighbours in the row, and any offender stops the run.
-proc tie_neighbour_check {} {
+# checked against its neighbours in the row, and any offender left at the
+# end of a round stops the run.
+proc tie_neighbours {} {
   set block [ord::get_db_block]
   set pad [[[lindex [$block getRows] 0] getSite] getWidth]
   array set rows {}
@@ -31,8 +32,52 @@ proc tie_neighbour_check {} {
       }
     }
   }
+  return [list [llength $ties] $faults]
+}
+
+proc tie_neighbour_check {} {
+  lassign [tie_neighbours] ties faults
   if {[llength $faults] > 0} {
     error "tie cells without their padding: [lrange $faults 0 4] ([llength $faults] in all)"
   }
-  puts "Tie cells: [llength $ties] keep a clear site on each side but for diodes, fillers and taps"
+  puts "Tie cells: $ties keep a clear site on each side but for diodes, fillers and taps"
+}
+
+# The router's antenna repair can put a buffer beside a tie cell. Such cells
+# are legalized again with the padding, and every net of a cell that moved
+# loses its wire and is routed again.
+proc tie_neighbour_repair {route_args} {
+  set block [ord::get_db_block]
+  lassign [tie_neighbours] ties faults
+  if {[llength $faults] == 0} {
+    return
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  detailed_placement
+  set nets [dict create]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict get $before [$inst getName]] eq [$inst getLocation]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  puts "Tie cells: [llength $faults] without their padding, $moved cells legalized, [dict size $nets] nets routed again"
 }
