@@ -7,7 +7,12 @@
 # at half utilization, so the repair may spend 20% of area on 1% of period.
 
 set_opt_config -area_per_period 20
-set arguments [list -extract_args [list -ext_model_file $::eco_rules] -route_args $::eco_route_args]
+# Sign-off reads slews up to 12% above this extraction on some nets (run
+# R33), so repair_design keeps that much in hand. Antennas are left to the
+# ECO script's own rounds of diodes, since the repair's antenna buffers took
+# the padding of a spare tie cell.
+set arguments [list -extract_args [list -ext_model_file $::eco_rules] -route_args $::eco_route_args \
+  -design_args [list -slew_margin 15 -cap_margin 15] -skip_antennas]
 if {$::env(ECO_KIND) eq "setup"} {
   repair_routed_timing {*}$arguments -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold -all_gains
 } else {
