@@ -559,7 +559,7 @@ Seventh review
      - high
      - The root drives the band's node of inverters, a node of buffers for
        the south band and one buffer for the orderer strip, about 0.2 pF
-     - Own clock slew check at every corner and mode
+     - Sign-off's electrical check
    * - R7-3
      - A delay cell ahead of a branch's first node drives that node:
        clkdlybuf4s50_1 (0.098 pF limit) into a node of four clkinv_16 gives
@@ -567,7 +567,7 @@ Seventh review
      - high
      - Branches wait behind clkbuf_8 cells, and the branches that wait start
        from buffers with light inputs
-     - Own clock slew check; the tree stage of R32
+     - Sign-off's electrical check; the tree stage of R32
    * - R7-4
      - A step of 0.22 to 0.41 ns (clkbuf_4) cannot meet a 0.05 ns window.
        A tap one cell short overshoots and becomes the latest, and every tap
@@ -619,7 +619,8 @@ Seventh review
      - low
      - The specification names the constraints' 0.5 ns limit, met at every
        clock pin, corner and mode
-     - Own clock slew check
+     - Sign-off's electrical check, which reads the slew at every pin of
+       every mode and corner
    * - R7-11
      - The 0.5 ns left for a gate level cannot stand with R7-1, and near the
        entry a gate could take the place of padding
