@@ -18,37 +18,19 @@ LAYOUT_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) BACKEND_SDC=$(abspath $(BACKEND_SDC)
                SRAM_LIB=$(SRAM_COPY)
 
 # Clock trees
-# The clk_evt trunk's nodes are four clkinv_16 every 1.2 mm, its root node two
-# clkbuf_16. A branch that reaches its region early waits behind clkbuf_8
-# cells, a tap behind clkdlybuf4s50_1 and then clkbuf_4 cells, about 1.0 and
-# 0.34 ns each at the slow corner.
-CTS_TRUNK_CELL    ?= sky130_fd_sc_hd__clkinv_16
-CTS_TAP_INVERTER  ?= sky130_fd_sc_hd__clkinv_8
-CTS_TRUNK_WIDTH   ?= 4
-CTS_ROOT_WIDTH    ?= 2
-CTS_TRUNK_SPACING ?= 1200
-CTS_TAP_TILE      ?= 200
-CTS_TAP_ON_TRUNK  ?= 1
+# The first delay cell ahead of a tap gives about 0.34 ns at the slow corner,
+# since it drives the tap's large inverter.
 CTS_SETTINGS = \
   PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
   SKIP_CTS_REPAIR_TIMING=1 \
   BACKEND_SDC=$(abspath $(BACKEND_SDC)) \
-  CTS_ROOT_CELL=sky130_fd_sc_hd__clkbuf_16 \
-  CTS_ROOT_WIDTH=$(CTS_ROOT_WIDTH) \
-  CTS_TRUNK_CELL=$(CTS_TRUNK_CELL) \
-  CTS_TRUNK_WIDTH=$(CTS_TRUNK_WIDTH) \
-  CTS_TRUNK_SPACING=$(CTS_TRUNK_SPACING) \
-  CTS_TAP_CELL=sky130_fd_sc_hd__clkbuf_16 \
-  CTS_TAP_INVERTER=$(CTS_TAP_INVERTER) \
-  CTS_TAP_TILE=$(CTS_TAP_TILE) \
-  CTS_TAP_ON_TRUNK=$(CTS_TAP_ON_TRUNK) \
+  CTS_TRUNK_CELL=sky130_fd_sc_hd__clkinv_16 \
+  CTS_TRUNK_BUFFER=sky130_fd_sc_hd__clkbuf_16 \
+  CTS_TRUNK_SPACING=1200 \
+  CTS_TRUNK_LEVELS=6 \
+  CTS_TRUNK_SHIFT=600 \
   CTS_CONTROLLER_BUFFER=sky130_fd_sc_hd__clkbuf_8 \
-  CTS_BRANCH_DELAY_CELL=sky130_fd_sc_hd__clkbuf_8 \
-  CTS_BRANCH_DELAY=0.3 \
-  CTS_BRANCH_TOLERANCE=0.2 \
-  CTS_TAP_LONG_CELL=sky130_fd_sc_hd__clkdlybuf4s50_1 \
-  CTS_TAP_LONG_DELAY=1.0 \
   CTS_TAP_DELAY_CELL=sky130_fd_sc_hd__clkbuf_4 \
   CTS_TAP_DELAY=0.34 \
   CTS_TAP_TOLERANCE=0.05 \
@@ -100,7 +82,7 @@ FINAL_SETTINGS = \
   PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/fill_keepout.tcl \
   RCX_RULES=
 
-.PHONY: cts route eco final gds picture density growth views own-checks check-cases signoff
+.PHONY: cts route eco final gds picture tree-picture density growth views own-checks check-cases signoff
 
 # Stage inputs
 # The settings of a stage are written to a file that changes only with them,
@@ -216,6 +198,17 @@ $(FINAL)/layout.png: $(FINAL)/balaton_evr.def
 	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL)/picture.log; exit 1; }
+
+# The clk_evt trunk, its tap nets and the nets of the 20 worst setup paths
+# at ss over the final layout
+tree-picture: $(FINAL)/clk_evt_tree.png
+
+$(FINAL)/clk_evt_tree.png: $(FINAL)/balaton_evr.def
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_ENV) SPEF=$(FINAL)/balaton_evr.slow.spef PATHS=20 \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/clock_tree_picture.tcl > $(FINAL)/tree_picture.log 2>&1 \
+	  || { tail -20 $(FINAL)/tree_picture.log; exit 1; }
+	grep "^Picture:" $(FINAL)/tree_picture.log
 
 # Cell growth since synthesis and a density map of the final layout. The
 # picture is copied by hand to doc/density.png.

@@ -1,6 +1,6 @@
 # After the clock trees: constraints again, branch delays and timing repair
 
-global block pin_of delay_cells padded
+global block pin_of delay_cells
 
 set block [ord::get_db_block]
 
@@ -69,63 +69,36 @@ proc set_mode {test_mode scan_en} {
 }
 
 # Delay cells ahead of a branch
-# Each branch is its input pins and the register clock pins behind it. A round
+# Each branch is an input pin and the register clock pins behind it. A round
 # measures the mean arrival of each branch and puts one more delay cell in
 # front of every branch that is early on the first round's latest mean by
 # three quarters of what a cell gives there: the nominal delay at first, then
 # what its last cell gave. Routing makes the cells slower than placement
 # estimates, so a branch is rather left early than made the latest.
 set delay_cells {}
-set padded [dict create]
-proc latest_arrival {sinks} {
-  global pin_of
-  set latest 0.0
-  foreach sink $sinks {
-    set latest [expr {max($latest, [get_property [dict get $pin_of $sink] arrival_max_rise])}]
-  }
-  return $latest
-}
-
-proc balance {label branches cell nominal tolerance {measure mean_arrival} {fill 0.75} {target ""}} {
-  global block delay_cells padded
+proc balance {label branches cell nominal tolerance} {
+  global block delay_cells
   set master [[ord::get_db] findMaster $cell]
   set step [dict create]
   set before [dict create]
-  for {set round 1} {$round <= 12} {incr round} {
-    # New cells stand on top of the pins that they drive until legalized,
-    # and in the dense band legalizing moves them far enough to matter
-    detailed_placement
+  for {set round 1} {$round <= 10} {incr round} {
     estimate_parasitics -placement
     set means [dict create]
     dict for {name branch} $branches {
-      dict set means $name [$measure [lindex $branch 1]]
-    }
-    # The target is the latest branch that has no delay cell, since
-    # legalizing each round's cells moves the arrivals of the others
-    set natural {}
-    dict for {name mean} $means {
-      if {![dict exists $padded $name]} {
-        lappend natural $mean
-      }
-    }
-    if {[llength $natural] > 0} {
-      set target [tcl::mathfunc::max {*}$natural]
-    } elseif {$target eq ""} {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
+      dict set means $name [mean_arrival [lindex $branch 1]]
     }
     if {$round == 1} {
-      set order [lsort -real -decreasing -stride 2 -index 1 $means]
-      puts "Balance: $label latest before delays [lrange $order 0 5]"
+      set target [tcl::mathfunc::max {*}[dict values $means]]
     }
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]
-    puts [format "Balance: %s round %d, latest %.3f ns, spread %.3f ns" $label $round $latest $spread]
-    if {$spread <= $tolerance || $round == 12} {
+    puts [format "Balance: %s round %d, latest mean %.3f ns, spread %.3f ns" $label $round $latest $spread]
+    if {$spread <= $tolerance || $round == 10} {
       break
     }
     set inserted 0
     dict for {name branch} $branches {
-      lassign $branch iterms sinks
+      lassign $branch iterm sinks
       set mean [dict get $means $name]
       if {[dict exists $before $name]} {
         dict set step $name [expr {max(0.02, $mean - [dict get $before $name])}]
@@ -133,15 +106,17 @@ proc balance {label branches cell nominal tolerance {measure mean_arrival} {fill
       }
       set late [expr {$target - $mean}]
       set per_cell [expr {[dict exists $step $name] ? [dict get $step $name] : $nominal}]
-      if {[llength $iterms] == 0 || $late <= $tolerance || $late < $fill * $per_cell} {
+      if {$iterm eq "" || $late <= $tolerance || $late < 0.75 * $per_cell} {
         continue
       }
 
       # The trunk is dont_touch, which also bars new connections
-      set inst [[lindex $iterms 0] getInst]
-      set feed [[lindex $iterms 0] getNet]
-      set held_net [$feed isDoNotTouch]
+      set inst [$iterm getInst]
+      set feed [$iterm getNet]
+      set held [list [$inst isDoNotTouch] [$feed isDoNotTouch]]
+      $inst setDoNotTouch 0
       $feed setDoNotTouch 0
+      $iterm disconnect
       set serial [llength $delay_cells]
       set delay [odb::dbInst_create $block $master "clock_delay_$serial"]
       $delay setLocation {*}[$inst getLocation]
@@ -150,17 +125,10 @@ proc balance {label branches cell nominal tolerance {measure mean_arrival} {fill
       set net [odb::dbNet_create $block "clock_delay_${serial}_net"]
       $net setSigType CLOCK
       [output_of $delay] connect $net
-      foreach iterm $iterms {
-        set load [$iterm getInst]
-        set held [$load isDoNotTouch]
-        $load setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $net
-        $load setDoNotTouch $held
-      }
-      $feed setDoNotTouch $held_net
+      $iterm connect $net
+      $inst setDoNotTouch [lindex $held 0]
+      $feed setDoNotTouch [lindex $held 1]
       lappend delay_cells $delay
-      dict incr padded $name
       dict set before $name $mean
       incr inserted
     }
@@ -168,47 +136,19 @@ proc balance {label branches cell nominal tolerance {measure mean_arrival} {fill
       break
     }
   }
-  return [list $spread $target]
+  return $spread
 }
-
-# clk_evt branches, by their latest register
-# A branch that reaches its region early gets its delay once, ahead of its
-# first node, rather than at each of its taps. The channel band's branch is
-# the latest and is left as it is.
-set branches [dict create]
-set root_net [[output_of [$block findInst clk_evt_trunk_root_0]] getNet]
-foreach branch {band orderer south} {
-  set iterms {}
-  foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal] && [string match clk_evt_trunk_${branch}_* [plain_name [$iterm getInst]]]} {
-      lappend iterms $iterm
-    }
-  }
-  set sinks [clock_sinks [[output_of [[lindex $iterms 0] getInst]] getNet]]
-  if {$branch eq "band"} {
-    set iterms {}
-  }
-  dict set branches $branch [list $iterms $sinks]
-}
-set_mode 0 0
-balance "clk_evt branches" $branches $::env(CTS_BRANCH_DELAY_CELL) $::env(CTS_BRANCH_DELAY) \
-  $::env(CTS_BRANCH_TOLERANCE) latest_arrival
 
 # clk_evt taps, in functional mode, since their local trees differ in size
 set branches [dict create]
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
   if {[string match clk_evt_trunk_tap_* $name]} {
-    dict set branches $name [list [list [$inst findITerm A]] [clock_sinks [[output_of $inst] getNet]]]
+    dict set branches $name [list [$inst findITerm A] [clock_sinks [[output_of $inst] getNet]]]
   }
 }
-# Long delay cells first, each only where the tap is early by more than a
-# whole cell, then short ones to the tolerance.
 set_mode 0 0
-lassign [balance "clk_evt taps, long cells" $branches $::env(CTS_TAP_LONG_CELL) $::env(CTS_TAP_LONG_DELAY) \
-  $::env(CTS_TAP_LONG_DELAY) mean_arrival 1.2] spread target
-lassign [balance "clk_evt taps" $branches $::env(CTS_TAP_DELAY_CELL) $::env(CTS_TAP_DELAY) $::env(CTS_TAP_TOLERANCE) \
-  mean_arrival 1.0 $target] tap_spread
+set tap_spread [balance "clk_evt taps" $branches $::env(CTS_TAP_DELAY_CELL) $::env(CTS_TAP_DELAY) $::env(CTS_TAP_TOLERANCE)]
 
 # scan_clk into the three trees, in shift mode
 # The scan port registers of all three trees must arrive together, so the
@@ -219,13 +159,13 @@ proc tree_root {instance} {
   return [[[$block findInst $instance] findITerm X] getNet]
 }
 set branches [dict create]
-dict set branches clk_evt [list {} [clock_sinks [tree_root u_clkctl_evt.u_clock_or]]]
-dict set branches clk_rx [list [list [[$block findInst u_clkctl_rx.u_scan_gate.u_gate] findITerm CLK]] \
+dict set branches clk_evt [list "" [clock_sinks [tree_root u_clkctl_evt.u_clock_or]]]
+dict set branches clk_rx [list [[$block findInst u_clkctl_rx.u_scan_gate.u_gate] findITerm CLK] \
   [clock_sinks [tree_root u_clkctl_rx.u_clock_or]]]
-dict set branches clk_ring [list [list [[$block findInst u_clkmux_ring.u_scan_gate.u_gate] findITerm CLK]] \
+dict set branches clk_ring [list [[$block findInst u_clkmux_ring.u_scan_gate.u_gate] findITerm CLK] \
   [clock_sinks [tree_root u_clkmux_ring.u_clock_or]]]
 set_mode 1 1
-set scan_spread [lindex [balance "scan_clk trees" $branches $::env(CTS_SCAN_DELAY_CELL) $::env(CTS_SCAN_DELAY) $::env(CTS_SCAN_TOLERANCE)] 0]
+set scan_spread [balance "scan_clk trees" $branches $::env(CTS_SCAN_DELAY_CELL) $::env(CTS_SCAN_DELAY) $::env(CTS_SCAN_TOLERANCE)]
 
 unset_case_analysis [get_ports {test_mode scan_en}]
 source $::env(BACKEND_SDC)

@@ -27,13 +27,20 @@ if {[llength $trunk] == 0} {
   error "no clk_evt trunk net in [file tail $::env(DEF)]"
 }
 
-# Nets of the worst setup paths at ss
+# Nets of the worst setup paths at ss, from the pins on each path; a pin
+# that names no net (a port, or a point of no pin) is passed over
 set paths {}
 foreach path [find_timing_paths -path_delay max -group_path_count $::env(PATHS) -sort_by_slack] {
   foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
+    if {[catch {get_full_name [get_property $point pin]} name]} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pins]
+    if {[llength $net] == 1} {
       lappend paths [get_full_name $net]
     }
   }
