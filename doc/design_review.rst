@@ -20,9 +20,12 @@ and its fixes stand in the gated RTL and flow of commits f705594 to 611028f,
 where the runs in the last column were made. A sixth review worked cases
 through the plan of the release 1.3 ECO (STATUS[7], permit down in shot)
 before the ECO was written and added R6-1 to R6-7. A seventh review worked
-cases through the clk_evt tree of release 1.4 (the specification's section
-on the clk_evt tree) and added R7-1 to R7-13. The test or run in the last
-column is the one that shows the fix.
+cases through the region tree planned for release 1.4 (the specification's
+section on the clk_evt tree) and added R7-1 to R7-13. The release kept
+release 1.1's H-tree, since the region tree's joined nodes fail the
+equivalence proof, so those fixes stand in the region tree of commit
+8be7b99 and in its runs. The test or run in the last column is the one that
+shows the fix.
 
 First review
 ------------

@@ -686,14 +686,14 @@ last stage of R26's latest path): 0.775 + 2.035 + 0.331 = 3.141 ns. Wider
 repeaters lower the wire's cost further, and the trunk-only run R07 measured
 0.2 to 0.27 ns per mm with four inverters joined.
 
-From release 1.4 the tree aims at 4.0 ns, routed and extracted at ss, so
-that 0.5 ns stays under the limit for one clock-gate level. The split is:
+Release 1.4 was to aim at 4.0 ns, routed and extracted at ss, so that
+0.5 ns stays under the limit for one clock-gate level, with this split:
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the path
-     - Budget from release 1.4
+     - Budget of the plan
    * - Controller, from the pin to the OR's output
      - 0.9 ns
    * - Trunk: root node, branch nodes and the tap
@@ -707,13 +707,25 @@ that 0.5 ns stays under the limit for one clock-gate level. The split is:
    * - Left for a clock-gate level, to the limit
      - 0.5 ns
 
-The trunk is built by ``flow/cts.tcl`` from where the sinks lie. It finds
+The release does not reach it, and keeps release 1.1's H-tree
+(``flow/cts.tcl``). A tree of a branch for each region, described below,
+reached 3.896 ns routed and extracted (run R33j), but only with nodes of
+four clkinv_16 whose inputs and outputs are joined. Each such node drives
+its net from four cells, which the equivalence proof of the netlist refuses,
+and the kit has no clock inverter stronger than clkinv_16. With one cell a
+node, the same tree reached 4.43 to 4.68 ns at the tree stage, later than
+the H-tree's 4.35 ns, because its taps load the trunk's own segments where
+the H-tree keeps them at its leaves (run R33). The target stands open in
+signoff/pending. A next attempt would keep the H-tree's leaves and give the
+orderer strip and the south band branches of their own from the root.
+
+The region tree was built by a script (commit 8be7b99) from where the sinks lie. It found
 the slice array, its channels, the log SRAMs and the keep-out from the
-database, and sorts the controller's sinks into regions by position: the
+database, and sorted the controller's sinks into regions by position: the
 channel band north of the array, the orderer strip east of it, the south
 band below it, the slice SRAM clock pins, and the few registers left in the
-array's channels. The OR drives a root node of two clkbuf_16 beside it, and
-the root node drives a branch for each region:
+array's channels. The OR drove a root node of two clkbuf_16 beside it, and
+the root node a branch for each region:
 
 * the channel band's branch runs north beside the array's east edge and then
   west along the middle of the band, the shortest way to its far end,
@@ -725,7 +737,7 @@ the root node drives a branch for each region:
 * a run up each channel of the array, fed from the nearest point of the
   south band's branch, carries the slice SRAM clock pins.
 
-No branch passes the die's centre. A node is four clkinv_16 with their
+No branch passed the die's centre. A node was four clkinv_16 with their
 inputs and outputs joined, and the nodes stand every 1.2 mm on met3 and met4
 at twice the width and spacing. The band's first node hangs on the root
 itself. The south band's first node is four clkbuf_16 and the orderer's
@@ -738,7 +750,7 @@ any branch (the clk1 pins of the array's east column take the band's run
 beside it), and a register in the array's channels joins the nearest tap.
 The tree builder makes only the trees below the taps.
 
-The branches are then balanced at ss on placement estimates, each measured
+The branches were balanced at ss on placement estimates, each measured
 at the mean arrival of the register and SRAM clock pins below it. A branch
 that reaches its region early gets clkbuf_8 cells ahead of its first node,
 until its latest register is within 0.2 ns of the latest branch's. Each tap

@@ -93,3 +93,8 @@ sources follow in R33.
 
 What was not judged here: hold (R32h: +0.094 ns at ff), the other corners,
 power.
+
+The release did not adopt this tree. Its nodes of four joined clkinv_16
+drive each trunk net from four cells, which the equivalence proof of the
+netlist refuses, and with single-cell nodes it came out later than the
+H-tree (R33). Release 1.4 keeps release 1.1's H-tree (R34).

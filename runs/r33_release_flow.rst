@@ -69,3 +69,25 @@ run --only slack,electrical``).
      - Padded taps aiming later by 12% of how early they were
      - Insertion 4.291 ns, skew 1.019 ns
      - Worse; the release keeps R33j's balancing
+   * - R33m
+     - As R33j, with the ECO rounds keeping 15% of slew in hand and moving
+       an antenna buffer that the router put beside a tie cell
+     - Insertion 4.112 ns, skew 0.778 ns; CI's equivalence proof refused
+       the netlist: each trunk node of four joined clkinv_16 drives its net
+       from four cells
+     - The kit has no stronger clock inverter, so the nodes must be single
+       cells
+   * - R33n
+     - The region tree with single-cell nodes, every 600 or 800 um
+     - Latest tap before balancing 4.68 and 4.43 ns at the tree stage,
+       against 4.35 ns for the H-tree
+     - The taps load the trunk's own segments. The release keeps release
+       1.1's H-tree (R34)
+
+The region tree of R33m over its layout (``make tree-picture`` at commit
+ab27410 on that build): trunk and tap nets, with the nets of the 20 worst
+setup paths at ss.
+
+.. image:: r33_region_tree.png
+   :width: 480
+   :alt: The region tree's trunk and tap nets over the R33m layout

@@ -319,8 +319,40 @@ markers.
      - 6.80 mm2
      - make signoff from a clean clone: release 1.1 as R26, the ECO as R30b,
        SIGNOFF PASS on both
+   * - R32
+     - Tree stage, trials of a clk_evt tree by region
+     - -
+     -
+     -
+     -
+     -
+     - 6.80 mm2
+     - Release 1.1's placement, latest pin 3.699 ns (R32f); R32h routed:
+       4.000 ns, -0.630 ns on the reset's recovery
+   * - R33
+     - Full flows of the 1.4 sources
+     - +0.295 ns (R33j)
+     - 0 ns
+     - +0.102 ns (ff)
+     - 0 after detailed route
+     - 0 router
+     - 6.80 mm2
+     - Region tree 3.896 ns (R33j); spare obstructions dropped; joined trunk
+       nodes refused by the equivalence proof (R33m)
+   * - R34
+     - make signoff, 1.4 sources with release 1.1's tree
+     - +0.464 ns (ss)
+     - 0 ns
+     - +0.096 ns (ff)
+     - 0 after detailed route
+     - 0 router, 0 deck
+     - 6.80 mm2
+     - SIGNOFF FAIL on electrical (184 data pins over the slew limit);
+       clk_evt insertion 4.679 ns; not a release
 
 runs/signoff.csv holds the main figures of the sign-off run on R26, as
 ``signoff run --record`` wrote them, in place of R20's, and those of the
 ECO's sign-off run (name balaton_evr-eco1) from R30b, which R31 wrote again
 unchanged. Sign-off's record check compares every later whole run with it.
+R34 wrote its own figures in its clone, which were not taken in, since R34
+is not a release.
