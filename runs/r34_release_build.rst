@@ -54,7 +54,13 @@ Own checks
   PASS scan_flush: 16 chains shift 25776 flops in shift mode
 
 The spare pins fail as signoff/pending says: the layout carries no met1
-obstruction over the spares (R33).
+obstruction over the spares (R33). Scan flush (16 chains), the at-speed
+pattern per fast domain and the four-state check passed. The views were
+built and ``make check-views`` passed on them (the LEF against the layout,
+every Liberty view and every SDC against flat timing), every own check and
+view check failed on its bad input as it must, and the densest 50 um bin is
+87.6% (orderer strip). ``make signoff`` exited 2 for the failed sign-off
+check and the two own misses.
 
 The clk_evt insertion delay is 4.679 ns at ss against the 4.5 ns limit.
 The latest register is in the orderer strip, under the H-tree tap
