@@ -44,9 +44,14 @@ CTS_SETTINGS = \
 # Setup is repaired to 0.3 ns on the global routes, because the extracted
 # layout has lost about that much on the same paths.
 MACRO_INPUT_GATE_AREA := 0.06
+ROUTE_SLEW_MARGIN     ?= 20
+ROUTE_LIMIT_ROUNDS    ?= 2
 ROUTE_ADJUSTMENT      := met1 0.45 met2 0.35 met3 0.1 met4 0.1
 ROUTE_SETTINGS = \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_limits.tcl \
+  ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) \
+  ROUTE_LIMIT_ROUNDS=$(ROUTE_LIMIT_ROUNDS) \
   ROUTE_LAYER_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" \
   MACRO_INPUT_GATE_AREA=$(MACRO_INPUT_GATE_AREA) \
   HOLD_SLACK_MARGIN=0.1 \
@@ -94,7 +99,7 @@ $(BUILD)/%.settings: FORCE
 upper = $(shell echo $(1) | tr a-z A-Z)
 
 $(BUILD)/cts.hash:   HASHED = $(BUILD)/place.hash $(BUILD)/cts.settings flow/cts.tcl flow/post_cts.tcl flow/tie_padding.tcl $(SDC_FILES)
-$(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl flow/tie_padding.tcl
+$(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl flow/route_limits.tcl flow/tie_padding.tcl
 $(BUILD)/eco.hash:   HASHED = $(BUILD)/route.hash $(BUILD)/eco.settings flow/eco.tcl flow/tie_padding.tcl flow/tie_check.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
 $(BUILD)/final.hash: HASHED = $(BUILD)/eco.hash $(BUILD)/final.settings flow/fill_keepout.tcl flow/final.tcl scripts/extract_spef.tcl scripts/gds_pins.py
 
