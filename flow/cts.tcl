@@ -177,6 +177,142 @@ set x_max [tcl::mathfunc::max {*}$xs]
 set y_min [tcl::mathfunc::min {*}$ys]
 set y_max [tcl::mathfunc::max {*}$ys]
 
+# Path of the spine from the controller at the south edge to the centre of
+# the sinks. An L from the root to the centre crosses the log SRAM and an
+# SRAM of the first row, which the router then leads round: in run R34 the
+# spine's second piece took 2,135 um of wire for 984 um between its pins.
+# The spine follows the channels instead, on the staircase from the root to
+# the centre with the fewest bends that passes no macro and keeps off their
+# edges.
+proc free_point {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+proc near_macro {x y clearance} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+proc channel_path {from_x from_y to_x to_y} {
+  set step [um 10]
+  set clearance [um 30]
+  set nx [expr {max(1, int(ceil(abs($to_x - $from_x) / double($step))))}]
+  set ny [expr {max(1, int(ceil(abs($to_y - $from_y) / double($step))))}]
+  set sx [expr {($to_x - $from_x) / double($nx)}]
+  set sy [expr {($to_y - $from_y) / double($ny)}]
+  # Cost of a path: 100 a bend, 1 a step within the clearance of a macro
+  set far 1e9
+  for {set i 0} {$i <= $nx} {incr i} {
+    for {set j 0} {$j <= $ny} {incr j} {
+      set x [expr {$from_x + $i * $sx}]
+      set y [expr {$from_y + $j * $sy}]
+      set ends [expr {($i == 0 && $j == 0) || ($i == $nx && $j == $ny)}]
+      if {!$ends && ![free_point $x $y]} {
+        set cost($i,$j,x) $far
+        set cost($i,$j,y) $far
+        continue
+      }
+      set penalty [expr {$ends ? 0 : [near_macro $x $y $clearance]}]
+      if {$i == 0 && $j == 0} {
+        set cost(0,0,x) 0
+        set cost(0,0,y) 0
+        continue
+      }
+      set cost($i,$j,x) $far
+      set cost($i,$j,y) $far
+      if {$i > 0} {
+        set cost($i,$j,x) [expr {min($cost([expr {$i - 1}],$j,x), $cost([expr {$i - 1}],$j,y) + 100) + $penalty}]
+      }
+      if {$j > 0} {
+        set cost($i,$j,y) [expr {min($cost($i,[expr {$j - 1}],y), $cost($i,[expr {$j - 1}],x) + 100) + $penalty}]
+      }
+    }
+  }
+  if {min($cost($nx,$ny,x), $cost($nx,$ny,y)) >= $far} {
+    return {}
+  }
+  # Back from the end, keeping each bend as a point of the path
+  set i $nx
+  set j $ny
+  set dir [expr {$cost($nx,$ny,x) <= $cost($nx,$ny,y) ? "x" : "y"}]
+  set points [list [list $to_x $to_y]]
+  while {$i > 0 || $j > 0} {
+    if {$dir eq "x"} {
+      set before [list [expr {$i - 1}] $j]
+    } else {
+      set before [list $i [expr {$j - 1}]]
+    }
+    lassign $before bi bj
+    set other [expr {$dir eq "x" ? "y" : "x"}]
+    if {$bi == 0 && $bj == 0} {
+      set i 0
+      set j 0
+      break
+    }
+    if {$cost($bi,$bj,$other) + 100 < $cost($bi,$bj,$dir)} {
+      lappend points [list [expr {round($from_x + $bi * $sx)}] [expr {round($from_y + $bj * $sy)}]]
+      set dir $other
+    }
+    set i $bi
+    set j $bj
+  }
+  lappend points [list $from_x $from_y]
+  return [lreverse $points]
+}
+
+# Repeaters at even steps along a path of straight runs. Returns the net at
+# the far end.
+proc trunk_path {name points input} {
+  set length 0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  set pieces [run_pieces $length]
+  set net $input
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    set along [expr {double($length) * $piece / $pieces}]
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+      lassign $a ax ay
+      lassign $b bx by
+      set run [expr {abs($bx - $ax) + abs($by - $ay)}]
+      if {$along <= $run} {
+        set x [expr {$ax + ($bx > $ax ? $along : ($bx < $ax ? -$along : 0))}]
+        set y [expr {$ay + ($by > $ay ? $along : ($by < $ay ? -$along : 0))}]
+        break
+      }
+      set along [expr {$along - $run}]
+    }
+    set net [trunk_buffer ${name}_repeater_$piece $x $y $net]
+  }
+  return $net
+}
+
+# The centre of the sinks may lie on an SRAM: the path ends beside it, where
+# the first node of the H-tree goes
+set root_box [[$block findInst u_clkctl_evt.u_clock_or] getBBox]
+set root_x [$root_box xMin]
+set root_y [$root_box yMax]
+set centre_x [expr {($x_min + $x_max) / 2}]
+set centre_y [expr {($y_min + $y_max) / 2}]
+lassign [clear_of_macros $centre_x $centre_y] spine_x spine_y
+set spine_path [channel_path $root_x $root_y $spine_x $spine_y]
+if {[llength $spine_path] == 0} {
+  set spine_length [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
+} else {
+  set spine_length [expr {abs($spine_x - $root_x) + abs($spine_y - $root_y)}]
+}
+
 # Stages
 # Each run of trunk wire gets enough repeaters that none drives more than
 # CTS_TRUNK_SPACING, and every node of the H-tree has a driver for each of
@@ -186,13 +322,8 @@ proc run_pieces {length} {
   set spacing [um $::env(CTS_TRUNK_SPACING)]
   return [expr {max(1, int(ceil(double($length) / $spacing)))}]
 }
-set root_box [[$block findInst u_clkctl_evt.u_clock_or] getBBox]
-set root_x [$root_box xMin]
-set root_y [$root_box yMax]
-set centre_x [expr {($x_min + $x_max) / 2}]
-set centre_y [expr {($y_min + $y_max) / 2}]
 set levels $::env(CTS_TRUNK_LEVELS)
-set stages [expr {1 + [run_pieces [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]]}]
+set stages [expr {1 + [run_pieces $spine_length]}]
 set width [expr {$x_max - $x_min}]
 set height [expr {$y_max - $y_min}]
 for {set level 0} {$level < $levels} {incr level} {
@@ -211,7 +342,13 @@ if {[$trunk_cell findMTerm Y] ne "NULL" && $stages % 2 == 1} {
 
 # Spine from the controller at the south edge to the centre of the sinks
 set spine [trunk_buffer root $root_x $root_y $root_net $root_cell]
-set spine [trunk_run spine $root_x $root_y $centre_x $centre_y $spine]
+if {[llength $spine_path] == 0} {
+  puts "Clock tree: no path along the channels from the root to the centre, the spine runs as an L"
+  set spine [trunk_run spine $root_x $root_y $centre_x $centre_y $spine]
+} else {
+  puts "Clock tree: spine along [join [lmap point $spine_path {format (%.0f,%.0f) {*}[lmap v $point {expr {$v / double($dbu)}}]}] { to }]"
+  set spine [trunk_path spine $spine_path $spine]
+}
 
 # Nearest line to a nominal coordinate on which a run from low to high along
 # the other axis crosses no macro, within CTS_TRUNK_SHIFT; else the nominal
