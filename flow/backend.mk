@@ -19,7 +19,8 @@ LAYOUT_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) BACKEND_SDC=$(abspath $(BACKEND_SDC)
 
 # Clock trees
 # The first delay cell ahead of a tap gives about 0.34 ns at the slow corner,
-# since it drives the tap's large inverter.
+# since it drives the tap's large inverter. The local trees' leaves aim at
+# half the SDC's slew limit at the registers.
 CTS_SETTINGS = \
   PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
@@ -34,6 +35,7 @@ CTS_SETTINGS = \
   CTS_TAP_DELAY_CELL=sky130_fd_sc_hd__clkbuf_4 \
   CTS_TAP_DELAY=0.34 \
   CTS_TAP_TOLERANCE=0.05 \
+  CTS_LEAF_SLEW=0.25 \
   CTS_SCAN_DELAY_CELL=sky130_fd_sc_hd__clkdlybuf4s50_1 \
   CTS_SCAN_DELAY=0.8 \
   CTS_SCAN_TOLERANCE=0.2 \
