@@ -20,7 +20,9 @@ LAYOUT_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) BACKEND_SDC=$(abspath $(BACKEND_SDC)
 # Clock trees
 # The first delay cell ahead of a tap gives about 0.34 ns at the slow corner,
 # since it drives the tap's large inverter. The local trees' leaves aim at
-# half the SDC's slew limit at the registers.
+# 0.20 ns of slew at the registers at ss: 0.25 ns gave up to 0.154 ns at tt,
+# over the 150 ps that sign-off's clock check allows (run R35d), and 0.20 ns
+# gave 0.130 ns (R35h).
 CTS_SETTINGS = \
   PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
@@ -35,7 +37,7 @@ CTS_SETTINGS = \
   CTS_TAP_DELAY_CELL=sky130_fd_sc_hd__clkbuf_4 \
   CTS_TAP_DELAY=0.34 \
   CTS_TAP_TOLERANCE=0.05 \
-  CTS_LEAF_SLEW=0.25 \
+  CTS_LEAF_SLEW=0.20 \
   CTS_SCAN_DELAY_CELL=sky130_fd_sc_hd__clkdlybuf4s50_1 \
   CTS_SCAN_DELAY=0.8 \
   CTS_SCAN_TOLERANCE=0.2 \

@@ -484,7 +484,8 @@ while {[llength $pending] > 0} {
 
 # The tree builder's leaves aim at CTS_LEAF_SLEW at the registers, in place
 # of the 0.163 ns that it takes from the libraries, at which a leaf drove 14
-# to 19 registers and a tap of 191 needed three levels (run R34)
+# to 19 registers and a tap of 191 needed three levels (run R34). The edges
+# at tt must stay within sign-off's 150 ps.
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets \
   -max_slew $::env(CTS_LEAF_SLEW)]
 puts [format "Clock tree: clk_evt trunk of %d buffers, %d taps for %d sinks, %d unused buffers removed" \
