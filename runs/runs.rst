@@ -349,10 +349,32 @@ markers.
      - 6.80 mm2
      - SIGNOFF FAIL on electrical (184 data pins over the slew limit);
        clk_evt insertion 4.679 ns; not a release
+   * - R35
+     - Tree stage to the final layout on R34's placement, trials of the
+       slew repair and the clk_evt tree
+     - +0.259 ns (R35h)
+     - 0 ns
+     - +0.098 ns (ff)
+     - 0 after detailed route
+     - 0 router
+     - 6.80 mm2
+     - Slew repaired on the final global routes (R35a), spine along the
+       channels (R35b, 4.442 ns), leaves at 0.20 ns (R35h, 4.355 ns)
+   * - R36
+     - make signoff, release 1.4
+     - +0.257 ns (ss)
+     - 0 ns
+     - +0.097 ns (ff)
+     - 0 after detailed route
+     - 0 router, 0 deck
+     - 6.80 mm2
+     - SIGNOFF PASS, 30 checks; clk_evt insertion 4.355 ns, skew 0.428 ns;
+       power 339.2 mW; release 1.4
 
-runs/signoff.csv holds the main figures of the sign-off run on R26, as
+runs/signoff.csv held the main figures of the sign-off run on R26, as
 ``signoff run --record`` wrote them, in place of R20's, and those of the
 ECO's sign-off run (name balaton_evr-eco1) from R30b, which R31 wrote again
 unchanged. Sign-off's record check compares every later whole run with it.
 R34 wrote its own figures in its clone, which were not taken in, since R34
-is not a release.
+is not a release. From release 1.4 the balaton_evr rows hold R36's figures,
+as its ``make signoff SIGNOFF_ARGS=--record`` wrote them.
