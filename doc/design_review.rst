@@ -21,10 +21,13 @@ where the runs in the last column were made. A sixth review worked cases
 through the plan of the release 1.3 ECO (STATUS[7], permit down in shot)
 before the ECO was written and added R6-1 to R6-7. A seventh review worked
 cases through the region tree planned for release 1.4 (the specification's
-section on the clk_evt tree) and added R7-1 to R7-13. The release kept
-release 1.1's H-tree, since the region tree's joined nodes fail the
-equivalence proof, so those fixes stand in the region tree of commit
-8be7b99 and in its runs. The test or run in the last column is the one that
+section on the clk_evt tree) and added R7-1 to R7-13. Release 1.4 kept
+release 1.1's H-tree, with its spine along the channels and faster leaves,
+since the region tree's joined nodes fail the equivalence proof, so those
+fixes stand in the region tree of commit 8be7b99 and in its runs. Of them,
+R7-6, R7-7, R7-9, R7-10 and R7-13 hold for release 1.4's tree as well, and
+the checks they name pass on it (run R36); R7-2 to R7-5, R7-8 and R7-12 are
+fixes of the region tree alone. The test or run in the last column is the one that
 shows the fix.
 
 First review

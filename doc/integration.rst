@@ -5,9 +5,9 @@ BALATON-EVR is delivered as a flat hard block of 2915.02 by 2333.76 um with
 eleven SRAMs inside. It needs the three functional clocks, their resets, the
 permits, the fiber words, the ring and the test pins described in
 *BALATON-EVR interface*. This page says what the chip around it must provide
-and what the hand-off views hold. Figures come from run R26, the build of
-release 1.1, unless a row says otherwise. Its layout is that of release 1.0
-(run R20), and every figure below came out the same in both runs.
+and what the hand-off views hold. The clock, scan and at-speed figures come
+from run R36, the build of release 1.4; a figure that names another run was
+measured there and not again.
 
 Clocks
 ------
@@ -34,43 +34,43 @@ late are the arrival without and with the block's 5% derate.
      - Skew
    * - clk_evt
      - slow
-     - 3.859 / 4.265 ns
-     - 4.406 ns
-     - 0.485 ns
+     - 3.771 / 4.168 ns
+     - 4.355 ns
+     - 0.428 ns
    * - clk_evt
      - typical
-     - 2.204 / 2.436 ns
-     - 2.520 ns
-     - 0.286 ns
+     - 2.138 / 2.363 ns
+     - 2.466 ns
+     - 0.254 ns
    * - clk_evt
      - fast
-     - 1.498 / 1.656 ns
-     - 1.715 ns
-     - 0.202 ns
+     - 1.449 / 1.602 ns
+     - 1.672 ns
+     - 0.173 ns
    * - clk_rx
      - slow
-     - 1.277 / 1.412 ns
-     - 1.426 ns
-     - 0.014 ns
-   * - clk_rx
-     - typical
-     - 0.691 / 0.763 ns
-     - 0.773 ns
+     - 1.278 / 1.412 ns
+     - 1.422 ns
      - 0.010 ns
    * - clk_rx
+     - typical
+     - 0.695 / 0.768 ns
+     - 0.779 ns
+     - 0.012 ns
+   * - clk_rx
      - fast
-     - 0.460 / 0.508 ns
-     - 0.516 ns
-     - 0.008 ns
+     - 0.463 / 0.511 ns
+     - 0.524 ns
+     - 0.013 ns
    * - clk_ring
      - slow, typical, fast
-     - 1.092 / 1.207, 0.589 / 0.651, 0.395 / 0.436 ns
+     - 1.076 / 1.190, 0.582 / 0.644, 0.390 / 0.432 ns
      -
      -
    * - scan_clk (shift)
      - slow, typical, fast
-     - 4.837 / 5.346, 2.766 / 3.058, 1.875 / 2.072 ns
-     - 5.494, 3.145, 2.135 ns
+     - 4.990 / 5.515, 2.828 / 3.125, 1.903 / 2.104 ns
+     - 5.705, 3.230, 2.175 ns
      -
 
 The mean arrivals are those of the SDC files in the views, which list the
@@ -192,11 +192,15 @@ gives their order.
    * - 2
      - scan_in[2], scan_out[2]
      - clk_evt
-     - 1,801 (release 1.1), 1,802 (release 1.3)
-   * - 3 to 15
-     - scan_in[15:3], scan_out[15:3]
+     - 1,801 (releases 1.1 and 1.4), 1,802 (release 1.3)
+   * - 3 to 14
+     - scan_in[14:3], scan_out[14:3]
      - clk_evt
      - 1,801 each
+   * - 15
+     - scan_in[15], scan_out[15]
+     - clk_evt
+     - 1,801 (releases 1.1 and 1.3), 1,802 (release 1.4)
 
 In shift mode (test_mode and scan_en high) every chain shifts on scan_clk.
 scan_en has 20 ns of input budget against scan_clk, and the layout
@@ -210,8 +214,8 @@ no pattern launches and captures across domains. After scan_en falls, the
 selected fast controller synchronizes the fall, waits 8 of its own cycles
 and passes exactly two pulses 9.09 ns apart. The at-speed results in the
 views give an example for each fast domain: on the final netlist at the slow
-corner, the clk_rx launch pulse came 103.1 ns after scan_en fell and the
-clk_evt one 106.1 ns after (run R20).
+corner, the clk_rx launch pulse came 98.5 ns after scan_en fell and the
+clk_evt one 101.6 ns after (run R36).
 
 The register file's slice readback is timed over two cycles (see
 *BALATON-EVR specification*, section Register file readback timing), so an
@@ -244,6 +248,22 @@ uses such a pin must route the covering net again. ``make own-checks``
 counts them and names the first ones (build/flow/checks/spare_reach.log). Releases 1.1
 to 1.3 hold 2,319 spare cells (14,335 um2) in 209 groups, and release 1.3
 used 21 gates of the south band's groups.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new base-layer layout, built whole from the sources of
+commit df4f54c (run R36), with STATUS[7] in the RTL, the corrected spare
+plan above and a clk_evt tree whose spine follows the channels. The outline,
+the PLL corner, the supply straps and the edge and layer of each pin are
+those of release 1.1; the cells, the wires and the pins' places along their
+edges come from this layout's placement and routing, so every view must be
+taken anew and as a set: GDS, LEF, netlist, SPEF, Liberty and SDC. The chip
+balances its clocks against the arrivals in the table above, which moved
+with the new tree: clk_evt's late mean arrival at ss is 4.168 ns, against
+4.265 ns in releases 1.1 and 1.3. The STATUS[7] register,
+u_regfile.permit_down, is flop 310 of chain 3; the chains are stitched by
+place, and chain 15 now holds the one flop more (1,802).
 
 Release 1.3
 -----------

@@ -707,17 +707,67 @@ Release 1.4 was to aim at 4.0 ns, routed and extracted at ss, so that
    * - Left for a clock-gate level, to the limit
      - 0.5 ns
 
-The release does not reach it, and keeps release 1.1's H-tree
-(``flow/cts.tcl``). A tree of a branch for each region, described below,
-reached 3.896 ns routed and extracted (run R33j), but only with nodes of
-four clkinv_16 whose inputs and outputs are joined. Each such node drives
-its net from four cells, which the equivalence proof of the netlist refuses,
-and the kit has no clock inverter stronger than clkinv_16. With one cell a
-node, the same tree reached 4.43 to 4.68 ns at the tree stage, later than
-the H-tree's 4.35 ns, because its taps load the trunk's own segments where
-the H-tree keeps them at its leaves (run R33). The target stands open in
-signoff/pending. A next attempt would keep the H-tree's leaves and give the
-orderer strip and the south band branches of their own from the root.
+Release 1.4 does not reach it. It keeps release 1.1's H-tree
+(``flow/cts.tcl``) with two changes (*R35 Slew limits on the final routes,
+and a clk_evt spine along the channels*). The spine from the root to the
+centre of the sinks follows the channels, on the staircase with the fewest
+bends that crosses no macro and keeps 30 um off their edges: north beside
+the root to the channel above the log SRAMs, west to the column channel,
+north to the row channel and west to the centre. Release 1.1's spine ran as
+an L across the east log SRAM and an SRAM of the first row, and the router
+led it round them in 2,135 um for 984 um between its pins. And the tree
+builder's leaves aim at 0.20 ns of slew at the registers at ss, in place of
+the 0.163 ns it takes from the libraries, at which a leaf drove 14 to 19
+registers and a tap of 191 registers needed three levels; 0.25 ns gave
+faster trees, but edges over sign-off's 150 ps at tt. The path to the
+latest register then splits as follows (routed and extracted at ss):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget of the plan
+     - R26 (release 1.1)
+     - R36 (release 1.4)
+   * - Controller, from the pin to the OR's output
+     - 0.9 ns
+     - 0.775 ns
+     - 0.823 ns
+   * - Trunk: root, spine, six H-tree levels and the tap
+     - 2.1 ns
+     - 2.553 ns
+     - 2.509 ns
+   * - Balancing delay ahead of the tap
+     - with the local tree
+     - 0.344 ns
+     - 0.341 ns
+   * - Local tree below the tap
+     - 0.8 ns, and 0.2 ns for balancing and routing
+     - 0.734 ns
+     - 0.682 ns
+   * - Insertion
+     - 4.0 ns
+     - 4.406 ns
+     - 4.355 ns
+
+The rest of the gap lies in the trunk. The spine's three stages take about
+1.2 ns to the centre of the sinks, and the H-tree's lower levels end in runs
+of 10 to 200 um where the channels squeeze its nodes together, each still a
+stage of 0.1 to 0.2 ns. Taps with a delay cell ahead of them come about
+0.06 ns after the largest taps once routed, since the balancing works on
+placement estimates. The target stands open in signoff/pending.
+
+A tree of a branch for each region, described below, reached 3.896 ns
+routed and extracted (run R33j), but only with nodes of four clkinv_16
+whose inputs and outputs are joined. Each such node drives its net from
+four cells, which the equivalence proof of the netlist refuses, and the kit
+has no clock inverter stronger than clkinv_16. With one cell a node, the
+same tree reached 4.43 to 4.68 ns at the tree stage, later than the
+H-tree's 4.35 ns, because its taps load the trunk's own segments where the
+H-tree keeps them at its leaves (run R33). A next attempt would keep the
+H-tree's leaves, give the orderer strip and the south band branches of
+their own from the spine, which now passes beside both, and join the
+H-tree's squeezed levels into single runs.
 
 The region tree was built by a script (commit 8be7b99) from where the sinks lie. It found
 the slice array, its channels, the log SRAMs and the keep-out from the
@@ -849,9 +899,9 @@ nets then ran into them and left 795 to 2,686 router violations (run R33).
 So some spare pins are covered by other nets, as in releases 1.1 to 1.3,
 and an ECO must move those wires to reach them.
 
-The plan was taken to the release layout (run R33): 344 groups and 2,342
-cells, 25,652 um2 (1.78% of 1,437,845 um2 after global placement), 11,317 um2
-more than release 1.1's spares.
+The plan was taken to the layouts of runs R33 and R36 (release 1.4): 344
+groups and 2,342 cells, 25,652 um2 (1.78% of 1,437,845 um2 after global
+placement), 11,317 um2 more than release 1.1's spares.
 
 .. list-table::
    :header-rows: 1
