@@ -1,5 +1,5 @@
 R35 Slew limits on the final routes, and a clk_evt spine along the channels
-==========================================================================
+===========================================================================
 
 R34 failed sign-off's electrical check on 184 data pins over the 0.5 ns slew
 limit at ss, and its clk_evt insertion delay was 4.679 ns against the 4.5 ns
