@@ -40,7 +40,7 @@ um between its pins. R35b lays the spine on the staircase from the root to
 the centre with the fewest bends that crosses no macro and keeps 30 um off
 their edges (``flow/cts.tcl``): north beside the root to the channel above
 the log SRAMs, west to the column channel, north to the row channel and west
-to the centre, 1,828 um in all, as long as the L.
+to the centre, 1,828 um in all, no longer than an L to the same point.
 
 The tree builder's local trees drove 14 to 19 registers from a leaf, since
 its leaves aim at 0.163 ns of slew at the registers, which it takes from the
