@@ -91,7 +91,9 @@ release run, started beside CI, was killed by the kernel for want of memory
 after 19 minutes; the second ran alone.
 
 CI (``bash .ci/run``) passed in 29.0 minutes with an empty HOME on another
-clean clone of df4f54c, beside that first release run. It now runs the test
+clean clone of df4f54c, beside that first release run, and in 27.5 minutes
+(1,647 s) alone on a clean clone of 0c06de7, whose changes after df4f54c are
+records, documents and signoff/pending. It now runs the test
 command beside the layout flow; with the two in a row, CI took 2,353 s on
 commit 137d3a5.
 
