@@ -111,7 +111,8 @@ Ports
      - south
      - static
      -
-     - Test mode and the capturing domain
+     - Test mode and the capturing domain. When they may change is given in
+       *BALATON-EVR specification*, section Test modes and clock controllers
    * - scan_in[15:0], scan_out[15:0]
      - in, out
      - south
@@ -127,9 +128,10 @@ the mean clock arrival at the registers.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Fields not listed read 0.
-Counters saturate. ARM clears the counters marked "shot", evt_rst_n clears
-everything.
+Registers are 32 bits wide at word addresses. Fields not listed read 0, and
+their bits are ignored on a write, so a CTRL write of 00000005 is an ARM and
+an EB_CFG write of 00000109 sets D to 9. Counters saturate. ARM clears the
+counters marked "shot", evt_rst_n clears everything.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +177,8 @@ everything.
    * - 0x0008
      - EB_CFG
      - RW
-     - [3:0] fill D, 4 to 11, reset 8. Other values are refused
+     - [3:0] fill D, 4 to 11, reset 8. A write with bits 3:0 outside 4 to 11
+       is refused
    * - 0x0009
      - EB_STATUS
      - RO
@@ -217,6 +220,11 @@ everything.
      - LOG_HI i
      - RO
      - Bits 63 to 32 of log record i
+
+STATUS[5] is set by an accepted shot-window message and cleared by an
+accepted ARM or DISARM, so it stays 1 through open and closed. SHOT keeps its
+value until the next accepted message. A log record at or past LOG_COUNT
+reads whatever the log SRAMs hold.
 
 Permit down in shot
 ~~~~~~~~~~~~~~~~~~~
@@ -299,6 +307,18 @@ Ring frames
 A frame for another node leaves two clk_ring cycles after it arrived, with
 the hop count less one. A response frame passes unchanged.
 
+At the rated clocks the first byte of a response leaves 7 clk_ring cycles
+after the last byte of its request arrived, also when the register file
+refuses the access. The node raises its request at the clk_ring edge that
+takes the last byte, and the acknowledge comes 91 to 100 ns later (the clk_evt
+synchronizer and the eight steps of the access). So the node's synchronizer
+always takes it at the third clk_ring edge after that one, and the first
+response byte leaves three edges later. A request that the node refuses itself
+(clk_evt in reset, or a command other than read or write) is answered after 2
+cycles. An access that evt_rst_n aborts can take 8 cycles, when the reset
+reaches the node's acknowledge and alive synchronizers on either side of one
+clk_ring edge, so the master's time-out must allow 8.
+
 Access rules
 ------------
 
@@ -331,7 +351,10 @@ follows.
      - Logged in order of vernier, then slice
    * - ARM in armed or open, DISARM outside armed
      - Refused
-   * - A shot-window message outside armed
+   * - A shot-window message or a start event that reaches the timebase
+       (*BALATON-EVR specification*, section Timebase) in a cycle in which
+       STATUS[1:0] does not read armed, or in the cycle in which DISARM takes
+       effect (the last cycle that reads armed)
      - No effect
    * - A frame arriving while the node executes or responds
      - Dropped, no response

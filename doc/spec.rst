@@ -88,11 +88,11 @@ A shot goes through four states, which the timebase keeps and STATUS shows.
      - Log readback, queue and channel writes, ARM for the next shot
 
 Between shots, software writes the entries of each slice and the channel
-configuration over the ring, then writes ARM. ARM clears the log and the shot
-counters. A shot-window message from the stream then announces the shot number
-and the start event code, and the next event word with that code opens the
-window. After the window, the drain and the last log write, the shot is closed
-and the log can be read.
+configuration over the ring, then writes ARM. ARM empties the log (LOG_COUNT
+reads 0) and clears the shot counters. A shot-window message from the stream
+then announces the shot number and the start event code, and the next event
+word with that code opens the window. After the window, the drain and the
+last log write, the shot is closed and the log can be read.
 
 Fiber stream
 ------------
@@ -144,12 +144,13 @@ bytes, high byte of each word first. The CRC word carries the CRC value.
      - Action when the CRC matches
    * - 8'h01 timestamp
      - ts[47:32], ts[31:16], ts[15:0]
-     - The timestamp is set so that it equals ts in the cycle in which the CRC
+     - The timestamp is set so that it equals ts four cycles after the CRC
        word reaches the timebase
    * - 8'h02 shot window
      - shot number[15:0], {8'h00, start code}
      - In armed: the shot number and start code are stored and the shot is
-       announced. In other states the message has no effect
+       announced. In other states the message has no effect. The high byte
+       of the second payload word is ignored
 
 A message with a wrong CRC, an unknown type or an abort has no effect and is
 counted as a message error. The length of an unknown type is not known, so
@@ -182,15 +183,23 @@ The buffer is flushed and restarted, which again waits for a fill of D, when:
 * evt_pll_locked falls (it restarts once the input is high again),
 * the write side stops because clk_rx is reset or the link goes down.
 
-Each restart after running is counted in EB_STATUS, at the moment the
-buffer stops. The read side reads
-nothing while the write side is in reset. The words of a flush are lost, so an
-event that falls into a restart is lost too.
+Each restart after running is counted in EB_STATUS, at the moment the buffer
+stops. When clk_rx is reset, the read side goes on reading words written
+before the reset for up to three clk_evt cycles, until it sees the write
+side's running flag fall. The words of a flush are lost, so an event that
+falls into a restart is lost too. A message that loses a payload word or its
+CRC word in a restart has no effect and is not counted as a message error. One
+that loses only its start word arrives whole and takes effect.
 
 The event-to-window latency, from the start event word at the pins to the
 first window cycle, is therefore D plus a fixed number of cycles, plus the
-fraction that the clock phase adds. A relock at the same phase, a whole-cycle
-slip of clk_evt or a reset of clk_rx leaves it unchanged.
+fraction that the clock phase adds. A relock at the same phase and a reset of
+clk_rx leave it unchanged, since the buffer restarts at D, and so does a
+whole-cycle slip of clk_evt that comes with a fall of evt_pll_locked or takes
+the fill outside D - 1 to D + 1. A one-cycle slip with evt_pll_locked high
+that keeps the fill inside that band leaves the buffer running and moves the
+latency by that cycle, so every trigger comes one clk_evt cycle earlier or
+later.
 
 Timebase
 --------
@@ -202,8 +211,14 @@ edge. A timestamp message sets it as described above.
 
 The window count is 0 in the first window cycle W0 and adds one per cycle.
 The window is open while the count is below 2^18. TS_START holds the timestamp
-of W0. A start event word that follows the CRC word of a timestamp message by
-n words gives TS_START = ts + n, because both words take the same path.
+of W0, and W0 comes four cycles after the start event reaches the timebase. A
+start event word that follows the CRC word of a timestamp message by n words
+gives TS_START = ts + n, because both words take the same path.
+
+A shot-window message (its CRC word) or a start event is judged by the state
+that STATUS[1:0] shows in the cycle in which it reaches the timebase. So one
+that reaches it in the cycle in which DISARM takes effect, the last cycle that
+reads armed, has no effect.
 
 The window's last match cycle is 2^18 - 1. The shot then stays open for a
 drain of 320 more cycles, until the window count reaches 2^18 + 320, and
@@ -234,15 +249,20 @@ Slice s owns channels 8s to 8s + 7 and one SRAM of up to 512 entries.
      - Channel mask, bit k for channel 8s + k
 
 On ARM the slice starts at entry 0 and keeps a prefetch queue of three
-entries, with one SRAM read in every cycle. The list ends at the first entry
-whose mask is 0, or after entry 511. Offsets must rise strictly. An entry
-whose offset is not above the previous accepted entry's offset is skipped
-without firing and counted in ORDER_ERR, with a sticky flag for its slice, and
-the slice goes on with the next entry. Each skipped entry costs one read
-cycle, so an entry that follows skipped ones closely can be fetched after its
-offset has passed. Such a late entry is skipped and counted in the same way.
-For example, entries at 100 to 105, three non-rising entries and then 106 to
-109 and 200 fire seven entries and count seven errors.
+entries. It fetches the next entry in each cycle in which fewer than three
+entries are queued or being read, or in which the head entry fires, and checks
+each entry two cycles after its read. The list ends at the first entry whose
+mask is 0, or after entry 511. Offsets must rise strictly. An entry whose
+offset is not above the previous accepted entry's offset is skipped without
+firing and counted in ORDER_ERR, with a sticky flag for its slice, and the
+slice goes on with the next entry. An entry is late if the window is open and
+its offset is not above the window count in the cycle of its check, and a
+late entry is skipped and counted in the same way. Each skipped entry costs a
+read, so the entries behind it can be late. For example, entries at 100 to
+105, three non-rising entries and then 106 to 109 and 200 fire seven entries
+and count seven errors. Entries at 829, 830 and 832, a non-rising 119 and then
+833 to 837 fire 829, 830, 832 and 833, and 834 to 837 are late. Entries not
+checked by the last window cycle are neither fired nor counted.
 
 The match cycle M is the cycle in which the slice's own copy of the window
 count equals the head entry's offset while the window is open. A slice can
@@ -424,9 +444,10 @@ registered. A request with hop count 0 is for this node. The node executes it an
 then sends the response frame, with the response bit set, the error bit for a
 refused access and the read data (or the written data) in the data bytes. The
 ring master keeps one frame in flight. A gap in ring_in_valid ends a frame,
-so a frame cut short is dropped and cannot put the next one out of step. A
-frame that arrives while the node executes or responds is dropped, and so is
-an own frame with a gap in it.
+and the bytes after the gap are taken as a new frame. A forwarded frame leaves
+byte by byte, so one cut short leaves cut, and an own frame with a gap is not
+executed. A frame that arrives while the node executes or responds is
+dropped.
 
 The node hands each access to clk_evt over a four-phase request and
 acknowledge handshake. The address, data and command registers on the
@@ -458,8 +479,9 @@ the reset pin acts directly.
      - Minimum length
    * - rx_rst_n
      - Decoder, link state, the buffer's write side
-     - The read side stops at once (it sees the write side's running flag
-       fall) and restarts after link-up at the same D, so latency is kept
+     - The read side stops when it sees the write side's running flag fall
+       (see Elastic buffer) and restarts after link-up at the same D, so
+       latency is kept
      - 4 clk_rx cycles
    * - evt_rst_n
      - Timebase (to idle), slices, channels, orderer, register file, the
@@ -470,7 +492,9 @@ the reset pin acts directly.
    * - ring_rst_n
      - Ring node state (not the handshake's address and data registers)
      - An access already seen by clk_evt completes with the held address and
-       data, or was never seen. No frame is taken until the handshake is idle
+       data, or was never seen. No frame is taken until the handshake is idle.
+       A frame that the node is sending is cut, and the master repeats an
+       access whose response was cut
      - 4 clk_ring cycles
 
 The lengths follow from what each reset must clear. clk_evt must stay in
@@ -537,7 +561,15 @@ The layout constraints time scan_en to every flop and clock-gate test pin
 within 30 ns of its port (the shift budget), so it has settled everywhere
 before the launch pulse. Sign-off's shift mode holds scan_en by case
 analysis and does not time it.
-test_mode and test_domain are static.
+
+test_mode and test_domain stay constant during a pattern. Outside a pattern
+they may change only while scan_clk is held low from 80 ns before the change
+until 80 ns after it, because each controller ORs two independently gated
+clocks. These inputs reach the gates without a synchronizer, within the 50 ns
+that the layout allows them, and a gate takes a new enable only while its own
+clock is low. So within 70 ns (50 ns and half a clk_ring period) every
+functional gate, clk_ring's included, has taken the new enable and finished
+any pulse in progress, while the scan_clk gates pass nothing.
 
 Paths between domains are not captured at speed, because in one capture only
 one domain receives a clock.
