@@ -206,9 +206,11 @@ load-rates:
 	python3 scripts/load_table.py $(BANKS_DIR)/banks.tsv $(BANKS_DIR)/bank_loads.txt $(R26_POWER) > $(BANKS_DIR)/load_rates.rst
 	@tail -3 $(BANKS_DIR)/load_rates.rst
 
-# The test command: the bench on the RTL, its coverage and the mutants
+# The test command: the bench on the RTL, its coverage and the mutants, and
+# the elastic buffer's reset testbench, which drives the buffer alone
 test:
 	signoff run signoff/balaton_evr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/test
+	$(MAKE) --no-print-directory -f tests/bench.mk ebuf_skew
 
 clean:
 	rm -rf $(BUILD)

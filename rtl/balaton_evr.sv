@@ -156,6 +156,7 @@ module balaton_evr #(
   logic        window_start;
   logic        message_error;
   logic        arm_accepted;
+  logic        disarm_refused;
 
   // Window start distribution
   // Every slice, the orderer and the timebase itself get their own chain of
@@ -194,6 +195,7 @@ module balaton_evr #(
     .window_start    (window_start),
     .message_error   (message_error),
     .arm_accepted    (arm_accepted),
+    .disarm_refused  (disarm_refused),
     .window_count    ()
   );
 
@@ -211,7 +213,10 @@ module balaton_evr #(
 
   // Ring access to the slice SRAMs
   // One register stage between the register file in the south band and the
-  // slice SRAMs spread over the die. The register file waits for it.
+  // slice SRAMs spread over the die. The register file waits for it. Only the
+  // enables are reset. A reset that reached the address or data before the
+  // SRAM's write edge, and the enable after it, would write the word at
+  // another address, which survives the reset.
   logic [SLICES-1:0]    regfile_acc_en;
   logic                 regfile_acc_write;
   logic [8:0]           regfile_acc_addr;
@@ -223,16 +228,16 @@ module balaton_evr #(
 
   always_ff @(posedge evt_clock or negedge evt_reset_n) begin
     if (!evt_reset_n) begin
-      acc_en    <= '0;
-      acc_write <= 1'b0;
-      acc_addr  <= '0;
-      acc_wdata <= '0;
+      acc_en <= '0;
     end else begin
-      acc_en    <= regfile_acc_en;
-      acc_write <= regfile_acc_write;
-      acc_addr  <= regfile_acc_addr;
-      acc_wdata <= regfile_acc_wdata;
+      acc_en <= regfile_acc_en;
     end
+  end
+
+  always_ff @(posedge evt_clock) begin
+    acc_write <= regfile_acc_write;
+    acc_addr  <= regfile_acc_addr;
+    acc_wdata <= regfile_acc_wdata;
   end
 
   // Queue slices
@@ -400,50 +405,51 @@ module balaton_evr #(
   evr_register_file #(
     .SLICES (SLICES)
   ) u_regfile (
-    .clk           (evt_clock),
-    .rst_n         (evt_reset_n),
-    .req           (req),
-    .req_write     (req_write),
-    .req_addr      (req_addr),
-    .req_wdata     (req_wdata),
-    .ack           (ack),
-    .ack_rdata     (ack_rdata),
-    .ack_error     (ack_error),
-    .evt_alive     (evt_alive),
-    .arm           (arm_request),
-    .disarm        (disarm_request),
-    .state         (shot_state),
-    .announced     (announced),
-    .shot_number   (shot_number),
-    .start_code    (start_code),
-    .ts_start      (ts_start),
-    .message_error (message_error),
-    .arm_accepted  (arm_accepted),
-    .acc_en        (regfile_acc_en),
-    .acc_write     (regfile_acc_write),
-    .acc_addr      (regfile_acc_addr),
-    .acc_wdata     (regfile_acc_wdata),
-    .acc_rdata     (acc_rdata),
-    .cfg_write     (cfg_write),
-    .cfg_channel   (cfg_channel),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_rdata     (cfg_rdata),
-    .log_rd_en     (log_rd_en),
-    .log_rd_addr   (log_rd_addr),
-    .log_rd_data   (log_rd_data),
-    .log_count     (log_count),
-    .fired_drop    (fired_drop),
-    .cut_drop      (cut_drop),
-    .busy_cycles   (busy_cycles),
-    .log_full      (log_full),
-    .orderer_empty (orderer_empty),
-    .order_error   (order_error),
-    .eb_running    (eb_running),
-    .eb_restart    (eb_restart),
-    .eb_fill       (eb_fill),
-    .link_up_sync  (link_up_sync),
-    .permit_now    (permit_now),
-    .eb_depth      (eb_depth)
+    .clk            (evt_clock),
+    .rst_n          (evt_reset_n),
+    .req            (req),
+    .req_write      (req_write),
+    .req_addr       (req_addr),
+    .req_wdata      (req_wdata),
+    .ack            (ack),
+    .ack_rdata      (ack_rdata),
+    .ack_error      (ack_error),
+    .evt_alive      (evt_alive),
+    .arm            (arm_request),
+    .disarm         (disarm_request),
+    .state          (shot_state),
+    .announced      (announced),
+    .shot_number    (shot_number),
+    .start_code     (start_code),
+    .ts_start       (ts_start),
+    .message_error  (message_error),
+    .arm_accepted   (arm_accepted),
+    .disarm_refused (disarm_refused),
+    .acc_en         (regfile_acc_en),
+    .acc_write      (regfile_acc_write),
+    .acc_addr       (regfile_acc_addr),
+    .acc_wdata      (regfile_acc_wdata),
+    .acc_rdata      (acc_rdata),
+    .cfg_write      (cfg_write),
+    .cfg_channel    (cfg_channel),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_rdata      (cfg_rdata),
+    .log_rd_en      (log_rd_en),
+    .log_rd_addr    (log_rd_addr),
+    .log_rd_data    (log_rd_data),
+    .log_count      (log_count),
+    .fired_drop     (fired_drop),
+    .cut_drop       (cut_drop),
+    .busy_cycles    (busy_cycles),
+    .log_full       (log_full),
+    .orderer_empty  (orderer_empty),
+    .order_error    (order_error),
+    .eb_running     (eb_running),
+    .eb_restart     (eb_restart),
+    .eb_fill        (eb_fill),
+    .link_up_sync   (link_up_sync),
+    .permit_now     (permit_now),
+    .eb_depth       (eb_depth)
   );
 
 endmodule

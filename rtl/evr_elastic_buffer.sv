@@ -39,7 +39,10 @@ module evr_elastic_buffer (
   // Write side
   // The storage has no reset. It is only read after a flush has passed D new
   // writes, and keeping it stable through a clk_rx reset means the few reads
-  // made before the read side sees that reset return whole words.
+  // made before the read side sees that reset return whole words. The write
+  // count and pointer clear at a clk_rx edge, not at once, so that a reset
+  // that reaches them just ahead of the valid flag never moves a write to
+  // another word.
   logic [19:0] storage_q [16];
   logic [4:0]  wr_count_q;
   logic [4:0]  wr_gray_q;
@@ -51,17 +54,21 @@ module evr_elastic_buffer (
     end
   end
 
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      wr_count_q <= 5'd0;
+      wr_gray_q  <= 5'd0;
+    end else if (wr_valid) begin
+      wr_count_q <= wr_count_q + 5'd1;
+      wr_gray_q  <= to_gray(wr_count_q + 5'd1);
+    end
+  end
+
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      wr_count_q   <= 5'd0;
-      wr_gray_q    <= 5'd0;
       wr_running_q <= 1'b0;
     end else begin
       wr_running_q <= wr_valid;
-      if (wr_valid) begin
-        wr_count_q <= wr_count_q + 5'd1;
-        wr_gray_q  <= to_gray(wr_count_q + 5'd1);
-      end
     end
   end
 

@@ -318,17 +318,20 @@ module evr_event_orderer #(
   assign pop_fired = fired_ready & ~cut_ready;
   assign log_write = (cut_ready | fired_ready) & ~log_count_q[9];
 
+  // Only the enable is reset, as in front of the slice SRAMs, so that a
+  // reset never writes a record at another address
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      log_en_q    <= 1'b0;
-      log_addr_q  <= '0;
-      log_wdata_q <= '0;
+      log_en_q <= 1'b0;
     end else begin
       log_en_q <= log_write;
-      if (log_write) begin
-        log_addr_q  <= log_count_q[8:0];
-        log_wdata_q <= pop_cut ? cut_record : fired_record;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (log_write) begin
+      log_addr_q  <= log_count_q[8:0];
+      log_wdata_q <= pop_cut ? cut_record : fired_record;
     end
   end
 

@@ -28,6 +28,7 @@ module evr_register_file #(
   input  logic [47:0]          ts_start,
   input  logic                 message_error,
   input  logic                 arm_accepted,
+  input  logic                 disarm_refused,
 
   output logic [SLICES-1:0]    acc_en,
   output logic                 acc_write,
@@ -213,7 +214,9 @@ module evr_register_file #(
   // Access rules, step 1
   // The shot state is checked in the cycle that issues the access. A CHAN
   // write then reaches its slice in the next cycle, before the first decision
-  // of a window that opens meanwhile can read it.
+  // of a window that opens meanwhile can read it. A start event can open the
+  // window before our DISARM reaches the timebase, so the timebase decides
+  // DISARM again and reports a refusal in step 3.
   logic issue;
   logic entry_busy;
   logic ctrl_refuse;
@@ -276,6 +279,8 @@ module evr_register_file #(
       end
       if (issue) begin
         refused <= refuse;
+      end else if (disarm_refused) begin
+        refused <= 1'b1;
       end
     end
   end
@@ -303,7 +308,7 @@ module evr_register_file #(
       eb_restart_q     <= eb_restart;
       link_up_q        <= link_up_sync;
       comma_loss_q     <= link_up_q & ~link_up_sync;
-      access_refused_q <= issue & refuse;
+      access_refused_q <= (issue & refuse) | disarm_refused;
     end
   end
 
@@ -455,12 +460,11 @@ module evr_register_file #(
 
   // Acknowledge data
   // Held from ack rising until the next access ends, which the ring side
-  // needs while it sees ack high.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ack_rdata <= '0;
-      ack_error <= 1'b0;
-    end else if (finish) begin
+  // needs while it sees ack high. No reset, because the ring side can still
+  // see the old ack for two of its cycles after our reset and takes the data
+  // then.
+  always_ff @(posedge clk) begin
+    if (finish) begin
       ack_error <= refused;
       if (refused || access_write) begin
         ack_rdata <= '0;

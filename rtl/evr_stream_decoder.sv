@@ -204,8 +204,6 @@ module evr_stream_decoder (
     if (!rst_n) begin
       crc_q       <= 16'hFFFF;
       out_valid_q <= 1'b0;
-      out_tag_q   <= TAG_NONE;
-      out_data_q  <= 16'd0;
     end else begin
       if (frame_init_q) begin
         crc_q <= window_type_q ? CRC_AFTER_WINDOW : CRC_AFTER_TIMESTAMP;
@@ -213,13 +211,19 @@ module evr_stream_decoder (
         crc_q <= crc_word(crc_q, frame_data_q);
       end
       out_valid_q <= link_q;
-      if (frame_check_q) begin
-        out_tag_q  <= crc_match ? TAG_END : TAG_ERROR;
-        out_data_q <= {14'd0, window_type_q, ~window_type_q};
-      end else begin
-        out_tag_q  <= frame_tag_q;
-        out_data_q <= frame_data_q;
-      end
+    end
+  end
+
+  // The output word has no reset. The elastic buffer stores it whenever the
+  // valid flag is set, and a reset that cleared part of it just ahead of that
+  // flag would store a word that was never sent.
+  always_ff @(posedge clk) begin
+    if (frame_check_q) begin
+      out_tag_q  <= crc_match ? TAG_END : TAG_ERROR;
+      out_data_q <= {14'd0, window_type_q, ~window_type_q};
+    end else begin
+      out_tag_q  <= frame_tag_q;
+      out_data_q <= frame_data_q;
     end
   end
 

@@ -22,6 +22,7 @@ module evr_timebase (
   output logic        window_start,
   output logic        message_error,
   output logic        arm_accepted,
+  output logic        disarm_refused,
   output logic [19:0] window_count
 );
 
@@ -145,6 +146,7 @@ module evr_timebase (
   logic        window_start_q;
   logic        message_error_q;
   logic        arm_accepted_q;
+  logic        disarm_refused_q;
   logic        arm_ok;
   logic        disarm_ok;
   logic        start_event;
@@ -156,21 +158,24 @@ module evr_timebase (
   assign start_event = event_word & (state_q == STATE_ARMED) & announced_q & (word_data[7:0] == start_code_q);
   assign close_now   = (state_q == STATE_OPEN) & drained_q & orderer_empty;
 
-  // DISARM wins over a start event in the same cycle, which matches the state
-  // that the register file reports for the DISARM
+  // DISARM wins over a start event or a shot-window message in the same
+  // cycle. One that finds the window already open is refused here, and the
+  // register file answers it with the error bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q         <= STATE_IDLE;
-      announced_q     <= 1'b0;
-      shot_number_q   <= 16'd0;
-      start_code_q    <= 8'd0;
-      window_start_q  <= 1'b0;
-      message_error_q <= 1'b0;
-      arm_accepted_q  <= 1'b0;
+      state_q          <= STATE_IDLE;
+      announced_q      <= 1'b0;
+      shot_number_q    <= 16'd0;
+      start_code_q     <= 8'd0;
+      window_start_q   <= 1'b0;
+      message_error_q  <= 1'b0;
+      arm_accepted_q   <= 1'b0;
+      disarm_refused_q <= 1'b0;
     end else begin
-      window_start_q  <= start_event & ~disarm_ok;
-      message_error_q <= error_word;
-      arm_accepted_q  <= arm_ok;
+      window_start_q   <= start_event & ~disarm_ok;
+      message_error_q  <= error_word;
+      arm_accepted_q   <= arm_ok;
+      disarm_refused_q <= disarm & ~disarm_ok;
 
       if (arm_ok) begin
         state_q     <= STATE_ARMED;
@@ -241,15 +246,16 @@ module evr_timebase (
     end
   end
 
-  assign state         = state_q;
-  assign announced     = announced_q;
-  assign shot_number   = shot_number_q;
-  assign start_code    = start_code_q;
-  assign timestamp     = count_q;
-  assign ts_start      = ts_start_q;
-  assign window_start  = window_start_q;
-  assign message_error = message_error_q;
-  assign arm_accepted  = arm_accepted_q;
-  assign window_count  = {window_high_q, window_low_q};
+  assign state          = state_q;
+  assign announced      = announced_q;
+  assign shot_number    = shot_number_q;
+  assign start_code     = start_code_q;
+  assign timestamp      = count_q;
+  assign ts_start       = ts_start_q;
+  assign window_start   = window_start_q;
+  assign message_error  = message_error_q;
+  assign arm_accepted   = arm_accepted_q;
+  assign disarm_refused = disarm_refused_q;
+  assign window_count   = {window_high_q, window_low_q};
 
 endmodule

@@ -130,6 +130,22 @@ files = ["model/evr_model_pkg.sv", "tb/evr_stream_driver.sv", "tb/evr_ring_maste
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
 
+# DISARM against a start event in every cycle around the race, and
+# evt_rst_n swept across a ring read of ID and of an ENTRY word
+[[extra_bench]]
+top = "access_race_tb"
+files = ["model/evr_model_pkg.sv", "tb/evr_stream_driver.sv", "tb/evr_ring_master.sv", "tb/evr_pin_monitor.sv", "tests/access_race_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
+# evt_rst_n at the write edge of a slice or log SRAM, with the skew of a
+# reset tree between the enables and the address and data registers
+[[extra_bench]]
+top = "reset_skew_tb"
+files = ["model/evr_model_pkg.sv", "tb/evr_stream_driver.sv", "tb/evr_ring_master.sv", "tb/evr_pin_monitor.sv", "tests/reset_skew_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # Coverage points that no input reaches
 [[coverage.exclude]]
 module = "evr_event_orderer"
@@ -185,4 +201,40 @@ says = "BENCH FAIL"
 [[fault]]
 patch = "tests/faults/status_read_zero.patch"
 command = "make -f tests/bench.mk status_permit"
+says = "BENCH FAIL"
+
+# Faults of the access race and reset mends, each judged by the testbench
+# that was written for it: the register file deaf to the timebase's DISARM
+# refusal, the acknowledge data cleared by the clk_evt reset, and the
+# address and data in front of each storage without a reset given one
+# again. The elastic buffer's testbench drives the decoder and the buffer
+# alone, so it runs from tests/bench.mk and not as an extra bench.
+[[fault]]
+patch = "tests/faults/disarm_refusal_ignored.patch"
+command = "make -f tests/bench.mk access_race"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/ack_data_reset.patch"
+command = "make -f tests/bench.mk access_race"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/slice_port_reset.patch"
+command = "make -f tests/bench.mk reset_skew"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/log_port_reset.patch"
+command = "make -f tests/bench.mk reset_skew"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/ebuf_count_reset.patch"
+command = "make -f tests/bench.mk ebuf_skew"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/decoder_word_reset.patch"
+command = "make -f tests/bench.mk ebuf_skew"
 says = "BENCH FAIL"

@@ -3,6 +3,9 @@
 #   make -f tests/bench.mk clock_ctrl     the clock controller unit testbench
 #   make -f tests/bench.mk ebuf_depth     event-to-window latency against the buffer fill
 #   make -f tests/bench.mk status_permit  STATUS[7], permit down in shot
+#   make -f tests/bench.mk access_race    DISARM against a start event, evt_rst_n across a ring read
+#   make -f tests/bench.mk reset_skew     evt_rst_n at an SRAM write edge, with the skew of a reset tree
+#   make -f tests/bench.mk ebuf_skew      rx_rst_n at an elastic buffer write edge, with skew
 
 ifndef SIM_CMD
 include tools/tools.mk
@@ -46,18 +49,28 @@ STATUS_SEEDS := 1 2
 STATUS_FILES := model/evr_model_pkg.sv tb/evr_stream_driver.sv tb/evr_ring_master.sv \
                 tb/evr_pin_monitor.sv tests/status_permit_tb.sv
 
+# Access races and resets, run with the top-level runs
+ACCESS_SEEDS := 1 2
+ACCESS_FILES := model/evr_model_pkg.sv tb/evr_stream_driver.sv tb/evr_ring_master.sv \
+                tb/evr_pin_monitor.sv tests/access_race_tb.sv
+SKEW_FILES   := model/evr_model_pkg.sv tb/evr_stream_driver.sv tb/evr_ring_master.sv \
+                tb/evr_pin_monitor.sv tests/reset_skew_tb.sv
+
 BENCH_LOGS := $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/$(run).log)
 CTRL_LOGS  := $(foreach seed,$(CTRL_SEEDS),$(BENCH_DIR)/clock_ctrl_$(seed).log)
 DEPTH_LOGS := $(foreach seed,$(DEPTH_SEEDS),$(BENCH_DIR)/ebuf_depth_$(seed).log)
 STATUS_LOGS := $(foreach seed,$(STATUS_SEEDS),$(BENCH_DIR)/status_permit_$(seed).log)
+ACCESS_LOGS := $(foreach seed,$(ACCESS_SEEDS),$(BENCH_DIR)/access_race_$(seed).log)
+SKEW_LOGS   := $(foreach seed,$(ACCESS_SEEDS),$(BENCH_DIR)/reset_skew_$(seed).log)
+EBUF_SKEW_LOGS := $(foreach seed,$(ACCESS_SEEDS),$(BENCH_DIR)/ebuf_skew_$(seed).log)
 
 # A run passes when it printed BENCH PASS; the logs are read after all have run
 check_logs = failed="$$(grep -L -x 'BENCH PASS' $(1))"; \
   if [ -n "$$failed" ]; then echo "failed:" $$failed; exit 1; fi; \
   echo "$(words $(1)) runs passed"
 
-.PHONY: bench clock_ctrl ebuf_depth status_permit FORCE
-bench: $(BENCH_LOGS) $(DEPTH_LOGS) $(STATUS_LOGS)
+.PHONY: bench clock_ctrl ebuf_depth status_permit access_race reset_skew ebuf_skew FORCE
+bench: $(BENCH_LOGS) $(DEPTH_LOGS) $(STATUS_LOGS) $(ACCESS_LOGS) $(SKEW_LOGS) $(EBUF_SKEW_LOGS)
 	@$(call check_logs,$^)
 
 ebuf_depth: $(DEPTH_LOGS)
@@ -67,6 +80,15 @@ clock_ctrl: $(CTRL_LOGS)
 	@$(call check_logs,$^)
 
 status_permit: $(STATUS_LOGS)
+	@$(call check_logs,$^)
+
+access_race: $(ACCESS_LOGS)
+	@$(call check_logs,$^)
+
+reset_skew: $(SKEW_LOGS)
+	@$(call check_logs,$^)
+
+ebuf_skew: $(EBUF_SKEW_LOGS)
 	@$(call check_logs,$^)
 
 $(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_FILES) tests/bench.mk
@@ -91,3 +113,19 @@ $(STATUS_LOGS): $(BENCH_DIR)/status_permit_%.log: $(BENCH_RTL) $(STATUS_FILES) F
 	@mkdir -p $(BENCH_DIR)
 	-$(SIM_CMD) $(KIT_MODELS) $(BENCH_RTL) $(STATUS_FILES) --top status_permit_tb +seed=$* +period_ns=$(PERIOD_NS) > $@ 2>&1
 	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|status_permit seed $*: |'
+
+$(ACCESS_LOGS): $(BENCH_DIR)/access_race_%.log: $(BENCH_RTL) $(ACCESS_FILES) FORCE
+	@mkdir -p $(BENCH_DIR)
+	-$(SIM_CMD) $(KIT_MODELS) $(BENCH_RTL) $(ACCESS_FILES) --top access_race_tb +seed=$* +period_ns=$(PERIOD_NS) > $@ 2>&1
+	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|access_race seed $*: |'
+
+$(SKEW_LOGS): $(BENCH_DIR)/reset_skew_%.log: $(BENCH_RTL) $(SKEW_FILES) FORCE
+	@mkdir -p $(BENCH_DIR)
+	-$(SIM_CMD) $(KIT_MODELS) $(BENCH_RTL) $(SKEW_FILES) --top reset_skew_tb +seed=$* +period_ns=$(PERIOD_NS) > $@ 2>&1
+	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|reset_skew seed $*: |'
+
+# The elastic buffer with the decoder in front, without the rest of the block
+$(EBUF_SKEW_LOGS): $(BENCH_DIR)/ebuf_skew_%.log: $(BENCH_RTL) tests/ebuf_skew_tb.sv FORCE
+	@mkdir -p $(BENCH_DIR)
+	-$(SIM_CMD) $(KIT_MODELS) $(BENCH_RTL) tests/ebuf_skew_tb.sv --top ebuf_skew_tb +seed=$* +period_ns=$(PERIOD_NS) > $@ 2>&1
+	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|ebuf_skew seed $*: |'
