@@ -351,6 +351,13 @@ follows.
      - Logged in order of vernier, then slice
    * - ARM in armed or open, DISARM outside armed
      - Refused
+   * - DISARM and a start event or a shot-window message that reach the
+       timebase in the same cycle
+     - DISARM is taken. The event opens no window and the message has no
+       effect
+   * - DISARM that reaches the timebase after a start event has opened the
+       window, also one that arrived while the access was in progress
+     - Refused with the error bit. The shot runs
    * - A shot-window message or a start event that reaches the timebase
        (*BALATON-EVR specification*, section Timebase) in a cycle in which
        STATUS[1:0] does not read armed, or in the cycle in which DISARM takes

@@ -487,7 +487,8 @@ the reset pin acts directly.
      - Timebase (to idle), slices, channels, orderer, register file, the
        buffer's read side, the clk_evt side of the handshake
      - The ring node answers every access with an error while it sees clk_evt
-       in reset, and aborts an access in progress with an error. Pins go low
+       in reset, and aborts an access in progress with an error (see below
+       for one that clk_evt has just performed). Pins go low
      - 16 clk_evt cycles
    * - ring_rst_n
      - Ring node state (not the handshake's address and data registers)
@@ -508,10 +509,13 @@ ring_rst_n only have to clear the node's own pipeline. A rx reset of 4 cycles
 is longer than the two cycles that the read side's synchronizer needs.
 
 An access that clk_evt has already performed when evt_rst_n is asserted
-loses its acknowledge with the reset, so the ring node answers it with the
-error bit although an ENTRY write to the SRAM, whose contents survive the
-reset, may have taken effect. Software repeats a refused write, which is
-safe because every write is idempotent. After evt_rst_n rises, the node
+loses its acknowledge with the reset. The acknowledge data have no reset, so
+the ring node answers such an access with its own result if its synchronizer
+still shows the acknowledge, and otherwise with the error bit and data 0. A
+read is never answered without the error bit with data that the register did
+not hold. An ENTRY write answered with the error bit may have taken effect,
+since the SRAM contents survive the reset. Software repeats a refused write,
+which is safe because every write is idempotent. After evt_rst_n rises, the node
 refuses accesses until it sees clk_evt alive again, for up to 2 clk_evt and
 3 clk_ring cycles (about 140 ns), and these refusals are not counted.
 
@@ -520,6 +524,14 @@ contents survive every reset. Storage that is always written before it is
 read has no reset: the entries of the orderer's queues and of the elastic
 buffer, and the registers that capture SRAM read data. Their pointers and
 valid flags are reset.
+
+A reset reaches the registers of its domain at slightly different times, so
+at every write port of storage that keeps its contents through a reset only
+the enable is cleared at once. The address, data and write registers in front
+of the slice and log SRAMs and the decoder's output word have no reset, and
+the elastic buffer's write count and pointer clear at the next clk_rx edge. A
+reset asserted at a write edge therefore lets that write complete at its own
+address with its own data, or stops it.
 
 Test modes and clock controllers
 --------------------------------
