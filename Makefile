@@ -207,10 +207,10 @@ load-rates:
 	@tail -3 $(BANKS_DIR)/load_rates.rst
 
 # The test command: the bench on the RTL, its coverage and the mutants, and
-# the elastic buffer's reset testbench, which drives the buffer alone
+# the two reset testbenches, which reach inside the design
 test:
 	signoff run signoff/balaton_evr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/test
-	$(MAKE) --no-print-directory -f tests/bench.mk ebuf_skew
+	$(MAKE) --no-print-directory -f tests/bench.mk reset_skew ebuf_skew
 
 clean:
 	rm -rf $(BUILD)

@@ -138,14 +138,6 @@ files = ["model/evr_model_pkg.sv", "tb/evr_stream_driver.sv", "tb/evr_ring_maste
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
 
-# evt_rst_n at the write edge of a slice or log SRAM, with the skew of a
-# reset tree between the enables and the address and data registers
-[[extra_bench]]
-top = "reset_skew_tb"
-files = ["model/evr_model_pkg.sv", "tb/evr_stream_driver.sv", "tb/evr_ring_master.sv", "tb/evr_pin_monitor.sv", "tests/reset_skew_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1", "+seed=2"]
-
 # Coverage points that no input reaches
 [[coverage.exclude]]
 module = "evr_event_orderer"
@@ -207,8 +199,9 @@ says = "BENCH FAIL"
 # that was written for it: the register file deaf to the timebase's DISARM
 # refusal, the acknowledge data cleared by the clk_evt reset, and the
 # address and data in front of each storage without a reset given one
-# again. The elastic buffer's testbench drives the decoder and the buffer
-# alone, so it runs from tests/bench.mk and not as an extra bench.
+# again. The two reset testbenches reach the registers inside the design,
+# which the mutant builds rename, so they run from tests/bench.mk and not as
+# extra benches.
 [[fault]]
 patch = "tests/faults/disarm_refusal_ignored.patch"
 command = "make -f tests/bench.mk access_race"
