@@ -194,7 +194,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # it get a tree by location: leaf buffers serve the pins of one tile each and
 # sit at their centre, and a second level does the same for the leaf
 # buffers. The resizer sizes and repairs the trees afterwards. Left to the
-# resizer alone, a reset reached the far registers through 50 cells.
+# resizer alone, a reset reached the far registers through 50 cells. A reset
+# tree's buffer whose centre falls on an SRAM goes to the nearest side of it,
+# since legalization moved one below the east log SRAM, 470 um from its
+# parent and its sinks (run R37).
 proc buffer_level {sinks tile cell prefix} {
   global block
   set tile [expr {round($tile * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -215,7 +218,12 @@ proc buffer_level {sinks tile cell prefix} {
       incr sum_y $y
     }
     set members [llength $groups($key)]
-    set buffer [new_buffer "${prefix}_$count" $cell [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
+    set x [expr {$sum_x / $members}]
+    set y [expr {$sum_y / $members}]
+    if {[info exists ::macro_boxes]} {
+      lassign [legal_point $x $y] x y
+    }
+    set buffer [new_buffer "${prefix}_$count" $cell $x $y]
     lappend ::tree_buffers $buffer
     set net [odb::dbNet_create $block "${prefix}_net_$count"]
     [$buffer findITerm X] connect $net
@@ -256,8 +264,11 @@ proc unbuffered_sinks {net parity} {
 # Trunk of a reset tree
 # The top of the tree is an H of repeater chains: from the root's driver to a
 # hub in the middle of the tree, and from there to a hub in each quadrant,
-# which drives the tree's top buffers there. Repeaters stand every spacing um
-# along each chain, outside the SRAMs and their halos.
+# which drives a chain of its own to each of the tree's top buffers there.
+# Repeaters stand every spacing um along each chain, outside the SRAMs and
+# their halos. One hub net to all top buffers of a quadrant was buffered by
+# repair as a chain that passed every one of them, and the far buffer's
+# registers missed recovery by 0.64 ns (run R37).
 proc macro_boxes {} {
   global block
   set halo [expr {round($::env(SRAM_HALO) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -330,8 +341,11 @@ proc hub {net inputs x y name} {
   [$buffer findITerm A] connect $net
   set out [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm X] connect $out
+  set count 0
   foreach input $inputs {
-    $input connect $out
+    lassign [centre [$input getInst]] to_x to_y
+    $input connect [repeater_chain $out $x $y $to_x $to_y ${name}_to_$count]
+    incr count
   }
   return [list $x $y]
 }
