@@ -261,10 +261,12 @@ Third review
        so the ring node answers with the error bit while the SRAM holds the
        new word
      - moderate
-     - Not changed in the design. The specification states the outcome
-       (answered as refused, may have taken effect, safe to repeat) and the
-       refusal window after the reset
-     - Bench run ``test=resets`` (evt reset during writes)
+     - The specification states the outcome (answered with its own result
+       or as refused, may have taken effect, safe to repeat) and the refusal
+       window after the reset. The acknowledge data have no reset, so the
+       node never takes data cleared by the reset as a good answer
+     - Bench run ``test=resets`` (evt reset during writes), and
+       tests/access_race_tb.sv (evt reset across reads)
 
 Fourth review
 -------------
