@@ -79,6 +79,7 @@ ECO_ROUNDS := setup:slow:$(BACKEND_SDC):setup:0.25 hold:fast:$(BACKEND_SDC):hold
               capture:fast:constraints/capture.sdc:hold:0.10
 ECO_SETTINGS = \
   TIE_PADDING_TCL=flow/tie_padding.tcl \
+  ECO_MAX_SLEW=0.435 \
   ROUTE_LAYER_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" \
   ECO_ROUNDS="$(ECO_ROUNDS)"
 

@@ -15,6 +15,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 
+# Sign-off's extraction reads some slews of the routed layout up to 13%
+# above this round's own (run R37), so the slow rounds mend slew against a
+# lower limit
+if {$corner eq "slow"} {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
