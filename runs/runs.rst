@@ -370,11 +370,33 @@ markers.
      - 6.80 mm2
      - SIGNOFF PASS, 30 checks; clk_evt insertion 4.355 ns, skew 0.428 ns;
        power 339.2 mW; release 1.4
+   * - R37
+     - make ci-route on the mended RTL, trials of the reset trees, the port
+       1 read registers and the ECO's slew limit
+     - +0.119 ns (R37f)
+     - 0 ns
+     - +0.100 ns (ff)
+     - 0 after detailed route
+     - 0 router
+     - 6.80 mm2
+     - Recovery -0.636 ns with one hub net to all top buffers (R37a); a
+       chain from each hub (R37b, R37d); slew repaired against 0.435 ns in
+       the ECO (R37f)
+   * - R38
+     - make signoff, release 1.5
+     - +0.119 ns (ss)
+     - 0 ns
+     - +0.100 ns (ff)
+     - 0 after detailed route
+     - 0 router, 0 deck
+     - 6.80 mm2
+     - SIGNOFF PASS, 30 checks; clk_evt insertion 4.585 ns (4.5 ns
+       missed), skew 0.583 ns; power 340.1 mW; release 1.5
 
 runs/signoff.csv held the main figures of the sign-off run on R26, as
 ``signoff run --record`` wrote them, in place of R20's, and those of the
 ECO's sign-off run (name balaton_evr-eco1) from R30b, which R31 wrote again
 unchanged. Sign-off's record check compares every later whole run with it.
 R34 wrote its own figures in its clone, which were not taken in, since R34
-is not a release. From release 1.4 the balaton_evr rows hold R36's figures,
-as its ``make signoff SIGNOFF_ARGS=--record`` wrote them.
+is not a release. Release 1.4's balaton_evr rows held R36's figures, and from release 1.5
+they hold R38's, as its ``make signoff SIGNOFF_ARGS=--record`` wrote them.
