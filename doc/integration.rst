@@ -6,7 +6,7 @@ eleven SRAMs inside. It needs the three functional clocks, their resets, the
 permits, the fiber words, the ring and the test pins described in
 *BALATON-EVR interface*. This page says what the chip around it must provide
 and what the hand-off views hold. The clock, scan and at-speed figures come
-from run R36, the build of release 1.4; a figure that names another run was
+from run R38, the build of release 1.5; a figure that names another run was
 measured there and not again.
 
 Clocks
@@ -34,43 +34,43 @@ late are the arrival without and with the block's 5% derate.
      - Skew
    * - clk_evt
      - slow
-     - 3.771 / 4.168 ns
-     - 4.355 ns
-     - 0.428 ns
+     - 3.977 / 4.396 ns
+     - 4.585 ns
+     - 0.583 ns
    * - clk_evt
      - typical
-     - 2.138 / 2.363 ns
-     - 2.466 ns
-     - 0.254 ns
+     - 2.253 / 2.490 ns
+     - 2.589 ns
+     - 0.316 ns
    * - clk_evt
      - fast
-     - 1.449 / 1.602 ns
-     - 1.672 ns
-     - 0.173 ns
+     - 1.523 / 1.684 ns
+     - 1.748 ns
+     - 0.206 ns
    * - clk_rx
      - slow
-     - 1.278 / 1.412 ns
-     - 1.422 ns
-     - 0.010 ns
+     - 1.302 / 1.439 ns
+     - 1.451 ns
+     - 0.011 ns
    * - clk_rx
      - typical
-     - 0.695 / 0.768 ns
-     - 0.779 ns
-     - 0.012 ns
+     - 0.713 / 0.788 ns
+     - 0.795 ns
+     - 0.007 ns
    * - clk_rx
      - fast
-     - 0.463 / 0.511 ns
-     - 0.524 ns
-     - 0.013 ns
+     - 0.478 / 0.529 ns
+     - 0.534 ns
+     - 0.005 ns
    * - clk_ring
      - slow, typical, fast
-     - 1.076 / 1.190, 0.582 / 0.644, 0.390 / 0.432 ns
+     - 1.038 / 1.147, 0.565 / 0.624, 0.380 / 0.420 ns
      -
      -
    * - scan_clk (shift)
      - slow, typical, fast
-     - 4.990 / 5.515, 2.828 / 3.125, 1.903 / 2.104 ns
-     - 5.705, 3.230, 2.175 ns
+     - 5.247 / 5.799, 2.970 / 3.282, 1.993 / 2.202 ns
+     - 5.997, 3.386, 2.270 ns
      -
 
 The mean arrivals are those of the SDC files in the views, which list the
@@ -192,15 +192,15 @@ gives their order.
    * - 2
      - scan_in[2], scan_out[2]
      - clk_evt
-     - 1,801 (releases 1.1 and 1.4), 1,802 (release 1.3)
+     - 1,801
    * - 3 to 14
      - scan_in[14:3], scan_out[14:3]
      - clk_evt
-     - 1,801 each
+     - 1,801 each, but 1,802 in chain 8
    * - 15
      - scan_in[15], scan_out[15]
      - clk_evt
-     - 1,801 (releases 1.1 and 1.3), 1,802 (release 1.4)
+     - 1,802
 
 In shift mode (test_mode and scan_en high) every chain shifts on scan_clk.
 scan_en has 20 ns of input budget against scan_clk, and the layout
@@ -215,7 +215,7 @@ selected fast controller synchronizes the fall, waits 8 of its own cycles
 and passes exactly two pulses 9.09 ns apart. The at-speed results in the
 views give an example for each fast domain: on the final netlist at the slow
 corner, the clk_rx launch pulse came 98.5 ns after scan_en fell and the
-clk_evt one 101.6 ns after (run R36).
+clk_evt one 101.6 ns after (run R38).
 
 The register file's slice readback is timed over two cycles (see
 *BALATON-EVR specification*, section Register file readback timing), so an
@@ -227,14 +227,15 @@ clk_evt at-speed patterns.
 Spare cells
 -----------
 
-From release 1.4 the layout holds 2,342 spare cells (25,652 um2, 1.8% of
-the standard-cell area) for metal-only changes, in 344 groups over the
+Release 1.5's layout holds 2,371 spare cells (25,836 um2, 1.6% of the
+standard-cell area) for metal-only changes, in 343 groups over the
 channel band, the orderer strip, the south band and the decoder. A group is
 a tie cell and two inv_2, two buf_2, two nand2_2, two nor2_2, a mux2_2 and
 an a21oi_2. Every group of the orderer strip and the south band also holds
 two sdfrtp_1 scan flops, and some groups there hold only the tie cell and
 the two flops, so that every register of those regions lies within 100 um
-of a free one. The channel band and the decoder have four dfrtp_1 reset
+of a free one. In release 1.5 seven registers lie farther, at most 113.8
+um (u_ebuf.storage_q[5][19]). The channel band and the decoder have four dfrtp_1 reset
 flops, and every region has one sdlclkp_1 clock gate. The flops and clock
 gates hang on the root of their domain's clock tree. Inputs are tied to the
 group's tie cell and outputs are open. Their names start with
@@ -248,6 +249,27 @@ uses such a pin must route the covering net again. ``make own-checks``
 counts them and names the first ones (build/flow/checks/spare_reach.log). Releases 1.1
 to 1.3 hold 2,319 spare cells (14,335 um2) in 209 groups, and release 1.3
 used 21 gates of the south band's groups.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new base-layer layout, built whole from the sources of
+commit 6ca536b (run R38), with four RTL faults of release 1.4 mended. The
+outline, the PLL corner, the supply straps and the edge and layer of each
+pin are those of release 1.4, and every view must again be taken anew and
+as a set. clk_evt's late mean arrival at ss is 4.396 ns, against 4.168 ns
+in release 1.4, and its largest insertion delay, 4.585 ns at slice 2's
+SRAM clocks, exceeds the 4.5 ns of the requirements. u_regfile.permit_down
+is flop 321 of chain 3, and chains 8 and 15 hold one flop more (1,802).
+
+For the ring master the changes are at the ports. A DISARM that meets a
+start event is either taken with no window or refused with the error bit
+while the shot runs, never answered as taken while the shot runs. An access
+that clk_evt has just performed when evt_rst_n is asserted is answered with
+its own result or with the error bit and data 0. A write to an ENTRY at the
+moment of a reset either completes at its own address or does not take
+place (*BALATON-EVR interface*, section Access rules, and *BALATON-EVR
+specification*, section Resets).
 
 Release 1.4
 -----------

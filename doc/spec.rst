@@ -773,33 +773,41 @@ latest register then splits as follows (routed and extracted at ss):
      - Budget of the plan
      - R26 (release 1.1)
      - R36 (release 1.4)
+     - R38 (release 1.5)
    * - Controller, from the pin to the OR's output
      - 0.9 ns
      - 0.775 ns
      - 0.823 ns
+     - 0.835 ns
    * - Trunk: root, spine, six H-tree levels and the tap
      - 2.1 ns
      - 2.553 ns
      - 2.509 ns
+     - 2.574 ns
    * - Balancing delay ahead of the tap
      - with the local tree
      - 0.344 ns
      - 0.341 ns
+     - 0.803 ns
    * - Local tree below the tap
      - 0.8 ns, and 0.2 ns for balancing and routing
      - 0.734 ns
      - 0.682 ns
+     - 0.373 ns
    * - Insertion
      - 4.0 ns
      - 4.406 ns
      - 4.355 ns
+     - 4.585 ns
 
 The rest of the gap lies in the trunk. The spine's three stages take about
 1.2 ns to the centre of the sinks, and the H-tree's lower levels end in runs
 of 10 to 200 um where the channels squeeze its nodes together, each still a
 stage of 0.1 to 0.2 ns. Taps with a delay cell ahead of them come about
 0.06 ns after the largest taps once routed, since the balancing works on
-placement estimates. The target stands open in signoff/pending.
+placement estimates. In R38 the tap of slice 2's SRAM clocks took three
+delay cells and came out latest, 4.585 ns, over the 4.5 ns limit of the
+requirements. Both stand open in signoff/pending.
 
 A tree of a branch for each region, described below, reached 3.896 ns
 routed and extracted (run R33j), but only with nodes of four clkinv_16
@@ -943,9 +951,10 @@ nets then ran into them and left 795 to 2,686 router violations (run R33).
 So some spare pins are covered by other nets, as in releases 1.1 to 1.3,
 and an ECO must move those wires to reach them.
 
-The plan was taken to the layouts of runs R33 and R36 (release 1.4): 344
-groups and 2,342 cells, 25,652 um2 (1.78% of 1,437,845 um2 after global
-placement), 11,317 um2 more than release 1.1's spares.
+The plan was taken to the layouts of runs R33, R36 (release 1.4) and R38
+(release 1.5). R38 holds 343 groups and 2,371 cells, 25,836 um2, and its
+reach misses the plan at seven registers (R36: 344 groups, 2,342 cells,
+25,652 um2, every register within reach).
 
 .. list-table::
    :header-rows: 1
@@ -961,11 +970,11 @@ placement), 11,317 um2 more than release 1.1's spares.
    * - Orderer strip
      - 177 (34 on the grid, 143 for reach)
      - 11,470
-     - 87.3 um
+     - 87.3 um (R36), 108.4 um with 2 registers over 100 um (R38)
    * - South band
      - 56 (7 on the grid, 49 for reach)
      - 1,586
-     - 91.4 um
+     - 91.4 um (R36), 113.8 um with 5 registers over 100 um (R38)
    * - Decoder
      - 1
      - -
