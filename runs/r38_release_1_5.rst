@@ -81,6 +81,13 @@ test-mode bench run, so two mutants survive there (the ring clock mux's
 test_mode input and the clk_rx controller's scan_en synchronizer), each
 caught by that run in R38's own mutant check.
 
+CI (``bash .ci/run``) passed in 25.2 minutes (1,512 s) with an empty HOME on
+a clean clone of a1e813d, whose changes after release 1.5's commit 8c5732e
+are signoff/pending and README text, alone on the machine: the test command
+with both reset testbenches, the layout flow with its early sign-off and
+floorplan check, routing with no router violation, slack 66 of 66 and the
+final netlist proved equal to the RTL.
+
 Own checks
 ----------
 
