@@ -1,8 +1,8 @@
 R37 Four RTL mends at a DISARM race and at reset assertion
 ==========================================================
 
-Four faults were reported against release 1.4's RTL, each with the input
-that shows it. This record gives what the new tests saw on the RTL before
+Four faults of release 1.4's RTL each have an input that shows them. This
+record gives what the new tests saw on the RTL before
 the mends (commit a1a00d5) and after them, and the layout runs of the
 mended RTL.
 
@@ -19,7 +19,8 @@ The faults and their tests
    * - DISARM answered as taken while a start event opens the window
      - access_race_tb, k = 2 to 14 clk_evt cycles from the DISARM's last
        byte to W0, two clk_ring phases a seed
-     - fails at k = 8 alone (the report's 7, counted from the next edge):
+     - fails at k = 8 alone (W0 on the eighth clk_evt edge after the DISARM's
+       last byte):
        no error bit, STATUS 0000006E, a pulse at W0 + 4
      - k = 2 to 8 refused with the error bit and the shot runs, k = 9 to
        14 taken with no window

@@ -601,7 +601,7 @@ module ebuf_skew_tb;
     end
   endtask
 
-  // Early sets: all four, the write count and pointer as in the fault report, each
+  // Early sets: all four, the write count and pointer together, each
   // alone, the output word alone, and none
   localparam int SETS = 6;
   localparam bit [3:0] EARLY_SETS[SETS] = '{4'b1111, 4'b0011, 4'b0001, 4'b0010, 4'b1100, 4'b0000};

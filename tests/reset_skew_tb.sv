@@ -686,7 +686,7 @@ module reset_skew_tb;
              failed != 0 ? "FAILED" : "passed");
   endtask
 
-  // Slice, index, old and new word; the first is the case of the fault report
+  // Slice, index, old and new word; the first is ENTRY[0][5] over ENTRY[0][0]
   task automatic entry_trials_all();
     int          slices[5]    = '{0, 0, 4, 8, 2};
     int          indices[5]   = '{5, 'h0A3, 'h1FF, 'h100, 0};
