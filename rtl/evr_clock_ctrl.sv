@@ -16,6 +16,7 @@ module evr_clock_ctrl #(
 
   localparam logic [1:0] DOMAIN_CODE = 2'(DOMAIN);
 
+  logic       test_mode_sync;
   logic       scan_en_sync;
   logic [8:0] delay_q;
   logic       pulse_window_q;
@@ -24,6 +25,21 @@ module evr_clock_ctrl #(
   logic       scan_enable;
   logic       fast_gated;
   logic       scan_gated;
+
+  // test_mode into the fast domain
+  // The fast clock keeps running while test_mode changes, so the gate takes
+  // test_mode from a register on its own clock. The enable then changes just
+  // after a rising edge, never inside the gate latch's window.
+  evr_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (0),
+    .HAS_RESET   (0)
+  ) u_test_mode_sync (
+    .clk   (fast_clk),
+    .rst_n (1'b1),
+    .d     (test_mode),
+    .q     (test_mode_sync)
+  );
 
   // scan_en into the fast domain
   evr_sync #(
@@ -42,7 +58,7 @@ module evr_clock_ctrl #(
   // fills with ones after the fall, so any power-up value, unknown ones in
   // simulation included, is flushed within nine cycles and never opens a window
   // of its own. The window is high in the ninth and tenth cycles after the fall.
-  assign selected = test_mode & (test_domain == DOMAIN_CODE);
+  assign selected = test_mode_sync & (test_domain == DOMAIN_CODE);
 
   always_ff @(posedge fast_clk) begin
     if (scan_en_sync) begin
@@ -55,9 +71,10 @@ module evr_clock_ctrl #(
   end
 
   // Gates and clock OR
-  // pulse_window_q changes just after the rising edge, while the gate latch is
-  // closed, so the gate passes whole high phases only.
-  assign fast_enable = ~test_mode | pulse_window_q;
+  // Both terms of the fast enable change just after a rising edge, while the
+  // gate latch is closed, so the gate passes whole high phases only. The scan
+  // gate takes test_mode directly, since scan_clk is held low around a change.
+  assign fast_enable = ~test_mode_sync | pulse_window_q;
   assign scan_enable = test_mode & scan_en;
 
   evr_clock_gate u_fast_gate (

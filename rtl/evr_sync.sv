@@ -26,8 +26,8 @@ module evr_sync #(
       end
     end
   end else begin : gen_no_reset
-    // Neither stage is reset here, for the ring side acknowledge, which must
-    // survive a ring reset.
+    // Neither stage is reset here: the ring side acknowledge must survive a
+    // ring reset, and the clock controllers' inputs are flushed by the clock.
     always_ff @(posedge clk) begin
       stage1_q <= d;
       stage2_q <= stage1_q;
