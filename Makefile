@@ -206,11 +206,12 @@ load-rates:
 	python3 scripts/load_table.py $(BANKS_DIR)/banks.tsv $(BANKS_DIR)/bank_loads.txt $(R26_POWER) > $(BANKS_DIR)/load_rates.rst
 	@tail -3 $(BANKS_DIR)/load_rates.rst
 
-# The test command: the bench on the RTL, its coverage and the mutants, and
-# the two reset testbenches, which reach inside the design
+# The test command: the bench on the RTL, its coverage and the mutants, the
+# two reset testbenches, which reach inside the design, and the mode change
+# testbench, which brings its own clock gate model
 test:
 	signoff run signoff/balaton_evr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/test
-	$(MAKE) --no-print-directory -f tests/bench.mk reset_skew ebuf_skew
+	$(MAKE) --no-print-directory -f tests/bench.mk reset_skew ebuf_skew mode_change
 
 clean:
 	rm -rf $(BUILD)

@@ -231,3 +231,10 @@ says = "BENCH FAIL"
 patch = "tests/faults/decoder_word_reset.patch"
 command = "make -f tests/bench.mk ebuf_skew"
 says = "BENCH FAIL"
+
+# test_mode straight into the fast gate and the capture selection, as in
+# release 1.5, judged by the mode change testbench with its windowed gate model
+[[fault]]
+patch = "tests/faults/test_mode_unsynchronized.patch"
+command = "make -f tests/bench.mk mode_change"
+says = "BENCH FAIL"

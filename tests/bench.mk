@@ -6,6 +6,7 @@
 #   make -f tests/bench.mk access_race    DISARM against a start event, evt_rst_n across a ring read
 #   make -f tests/bench.mk reset_skew     evt_rst_n at an SRAM write edge, with the skew of a reset tree
 #   make -f tests/bench.mk ebuf_skew      rx_rst_n at an elastic buffer write edge, with skew
+#   make -f tests/bench.mk mode_change    test_mode stepped across the fast clock edges of both controllers
 
 ifndef SIM_CMD
 include tools/tools.mk
@@ -56,6 +57,10 @@ ACCESS_FILES := model/evr_model_pkg.sv tb/evr_stream_driver.sv tb/evr_ring_maste
 SKEW_FILES   := model/evr_model_pkg.sv tb/evr_stream_driver.sv tb/evr_ring_master.sv \
                 tb/evr_pin_monitor.sv tests/reset_skew_tb.sv
 
+# Mode changes on one clock controller per fast domain. The testbench brings its own
+# clock gate and OR, so no kit model is read.
+MODE_FILES := rtl/evr_sync.sv rtl/evr_clock_gate.sv rtl/evr_clock_ctrl.sv tests/mode_change_tb.sv
+
 BENCH_LOGS := $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/$(run).log)
 CTRL_LOGS  := $(foreach seed,$(CTRL_SEEDS),$(BENCH_DIR)/clock_ctrl_$(seed).log)
 DEPTH_LOGS := $(foreach seed,$(DEPTH_SEEDS),$(BENCH_DIR)/ebuf_depth_$(seed).log)
@@ -63,14 +68,15 @@ STATUS_LOGS := $(foreach seed,$(STATUS_SEEDS),$(BENCH_DIR)/status_permit_$(seed)
 ACCESS_LOGS := $(foreach seed,$(ACCESS_SEEDS),$(BENCH_DIR)/access_race_$(seed).log)
 SKEW_LOGS   := $(foreach seed,$(ACCESS_SEEDS),$(BENCH_DIR)/reset_skew_$(seed).log)
 EBUF_SKEW_LOGS := $(foreach seed,$(ACCESS_SEEDS),$(BENCH_DIR)/ebuf_skew_$(seed).log)
+MODE_LOGS   := $(foreach seed,$(CTRL_SEEDS),$(BENCH_DIR)/mode_change_$(seed).log)
 
 # A run passes when it printed BENCH PASS; the logs are read after all have run
 check_logs = failed="$$(grep -L -x 'BENCH PASS' $(1))"; \
   if [ -n "$$failed" ]; then echo "failed:" $$failed; exit 1; fi; \
   echo "$(words $(1)) runs passed"
 
-.PHONY: bench clock_ctrl ebuf_depth status_permit access_race reset_skew ebuf_skew FORCE
-bench: $(BENCH_LOGS) $(DEPTH_LOGS) $(STATUS_LOGS) $(ACCESS_LOGS) $(SKEW_LOGS) $(EBUF_SKEW_LOGS)
+.PHONY: bench clock_ctrl ebuf_depth status_permit access_race reset_skew ebuf_skew mode_change FORCE
+bench: $(BENCH_LOGS) $(DEPTH_LOGS) $(STATUS_LOGS) $(ACCESS_LOGS) $(SKEW_LOGS) $(EBUF_SKEW_LOGS) $(MODE_LOGS)
 	@$(call check_logs,$^)
 
 ebuf_depth: $(DEPTH_LOGS)
@@ -89,6 +95,9 @@ reset_skew: $(SKEW_LOGS)
 	@$(call check_logs,$^)
 
 ebuf_skew: $(EBUF_SKEW_LOGS)
+	@$(call check_logs,$^)
+
+mode_change: $(MODE_LOGS)
 	@$(call check_logs,$^)
 
 $(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_FILES) tests/bench.mk
@@ -129,3 +138,8 @@ $(EBUF_SKEW_LOGS): $(BENCH_DIR)/ebuf_skew_%.log: $(BENCH_RTL) tests/ebuf_skew_tb
 	@mkdir -p $(BENCH_DIR)
 	-$(SIM_CMD) $(KIT_MODELS) $(BENCH_RTL) tests/ebuf_skew_tb.sv --top ebuf_skew_tb +seed=$* +period_ns=$(PERIOD_NS) > $@ 2>&1
 	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|ebuf_skew seed $*: |'
+
+$(MODE_LOGS): $(BENCH_DIR)/mode_change_%.log: $(MODE_FILES) FORCE
+	@mkdir -p $(BENCH_DIR)
+	-$(SIM_CMD) $(MODE_FILES) --top mode_change_tb +seed=$* > $@ 2>&1
+	@grep -x "BENCH PASS\|BENCH FAIL" $@ | sed 's|^|mode_change seed $*: |'
