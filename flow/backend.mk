@@ -63,6 +63,14 @@ ROUTE_SETTINGS = \
   MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
   MAX_REPAIR_ANTENNAS_ITER_DRT=5
 
+# clk_evt taps balanced again on the routed layout, in functional mode at the
+# slow corner. A tap is left alone within this much of the latest tap that
+# carries no delay cell.
+REBALANCE_SETTINGS = \
+  REBALANCE_TOLERANCE=0.02 \
+  REBALANCE_SDC=$(abspath constraints/func.sdc) \
+  ROUTE_LAYER_ADJUSTMENT="$(ROUTE_ADJUSTMENT)"
+
 # ECO on the routed database, in rounds against parasitics extracted with
 # sign-off's rules: setup at the slow corner and hold at the fast one in the
 # layout constraints, then hold in the capture mode's own constraints, whose
@@ -92,7 +100,7 @@ FINAL_SETTINGS = \
   PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/fill_keepout.tcl \
   RCX_RULES=
 
-.PHONY: cts route eco final gds picture tree-picture density growth views own-checks check-cases signoff
+.PHONY: cts route rebalance eco final gds picture tree-picture density growth views own-checks check-cases signoff
 
 # Stage inputs
 # The settings of a stage are written to a file that changes only with them,
@@ -105,12 +113,14 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 
 $(BUILD)/cts.hash:   HASHED = $(BUILD)/place.hash $(BUILD)/cts.settings flow/cts.tcl flow/post_cts.tcl flow/tie_padding.tcl $(SDC_FILES)
 $(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl flow/route_limits.tcl flow/tie_padding.tcl
-$(BUILD)/eco.hash:   HASHED = $(BUILD)/route.hash $(BUILD)/eco.settings flow/eco.tcl flow/tie_padding.tcl flow/tie_check.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
+$(BUILD)/rebalance.hash: HASHED = $(BUILD)/route.hash $(BUILD)/rebalance.settings flow/clock_rebalance.tcl scripts/clock_tree_pins.tcl constraints/func.sdc $(SDC_FILES)
+$(BUILD)/eco.hash:   HASHED = $(BUILD)/rebalance.hash $(BUILD)/eco.settings flow/eco.tcl flow/tie_padding.tcl flow/tie_check.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
 $(BUILD)/final.hash: HASHED = $(BUILD)/eco.hash $(BUILD)/final.settings flow/fill_keepout.tcl flow/final.tcl scripts/extract_spef.tcl scripts/gds_pins.py
 
 $(BUILD)/cts.hash:   $(BUILD)/place.def $(BUILD)/cts.settings
 $(BUILD)/route.hash: $(BUILD)/cts.def $(BUILD)/route.settings
-$(BUILD)/eco.hash:   $(BUILD)/route.def $(BUILD)/eco.settings
+$(BUILD)/rebalance.hash: $(BUILD)/route.def $(BUILD)/rebalance.settings
+$(BUILD)/eco.hash:   $(BUILD)/rebalance.odb $(BUILD)/eco.settings
 $(BUILD)/final.hash: $(BUILD)/eco.def $(BUILD)/final.settings
 
 # Clock trees and repair after them
@@ -140,12 +150,24 @@ $(BUILD)/route.def: $(BUILD)/route.hash
 	STAGE_DB=$(BUILD)/route.odb NETLIST=$(BUILD)/route.v $(call PNR_RUN,scripts/write_netlist.tcl) \
 	  > $(BUILD)/route.v.log 2>&1 || { tail -5 $(BUILD)/route.v.log; exit 1; }
 
+# clk_evt taps balanced again on the routed layout
+rebalance: $(BUILD)/rebalance.odb
+
+$(BUILD)/rebalance.odb: $(BUILD)/rebalance.hash
+	@mkdir -p $(BUILD)/rebalance
+	REBALANCE_IN=$(BUILD)/route.odb REBALANCE_OUT=$(BUILD)/rebalance.odb.tmp REBALANCE_WORK=$(BUILD)/rebalance \
+	  $(REBALANCE_SETTINGS) $(LAYOUT_ENV) RCX_DIR=$(RCX_DIR) FILL_CELLS="$(FILL_CELLS)" \
+	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
+	  $(call PNR_RUN,flow/clock_rebalance.tcl) > $(BUILD)/rebalance.log 2>&1 || { tail -30 $(BUILD)/rebalance.log; exit 1; }
+	grep "^Rebalance" $(BUILD)/rebalance.log
+	mv $(BUILD)/rebalance.odb.tmp $@
+
 # ECO rounds, each from the database of the one before
 eco: $(BUILD)/eco.def
 
 $(BUILD)/eco.def: $(BUILD)/eco.hash
 	@mkdir -p $(BUILD)/eco
-	@db=$(BUILD)/route.odb; \
+	@db=$(BUILD)/rebalance.odb; \
 	for round in $(ECO_ROUNDS); do \
 	  IFS=: read -r name corner sdc kind margin <<< "$$round"; \
 	  echo "ECO round $$name"; \
