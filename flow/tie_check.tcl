@@ -43,12 +43,45 @@ proc tie_neighbour_check {} {
   puts "Tie cells: $ties keep a clear site on each side but for diodes, fillers and taps"
 }
 
-# The router's antenna repair can put a buffer beside a tie cell. Such cells
-# are legalized again with the padding, and every net of a cell that moved
-# loses its wire and is routed again.
+# Spare cells keep their site of padding from every cell but another spare,
+# a filler or a tap, diodes included, as the placement check at the end of a
+# round holds them to it
+proc spare_neighbours {} {
+  set block [ord::get_db_block]
+  set pad [[[lindex [$block getRows] 0] getSite] getWidth]
+  array set rows {}
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP BLOCK}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set spare [string match spare_* [$inst getName]]
+    lappend rows([$box yMin]) [list [$box xMin] [$box xMax] $inst $spare]
+    if {$spare} {
+      lappend spares $inst
+    }
+  }
+  set faults {}
+  foreach spare $spares {
+    set box [$spare getBBox]
+    foreach entry $rows([$box yMin]) {
+      lassign $entry x0 x1 inst other_spare
+      if {!$other_spare && $x1 > [$box xMin] - $pad && $x0 < [$box xMax] + $pad} {
+        lappend faults "[$spare getName] beside [$inst getName]"
+      }
+    }
+  }
+  return $faults
+}
+
+# The router's antenna repair can put a buffer or a diode beside a tie or a
+# spare cell. Such cells are legalized again with the padding, and every net
+# of a cell that moved loses its wire and is routed again.
 proc tie_neighbour_repair {route_args} {
   set block [ord::get_db_block]
   lassign [tie_neighbours] ties faults
+  set faults [concat $faults [spare_neighbours]]
   if {[llength $faults] == 0} {
     return
   }
@@ -79,5 +112,5 @@ proc tie_neighbour_repair {route_args} {
   }
   global_route -end_incremental
   detailed_route {*}$route_args
-  puts "Tie cells: [llength $faults] without their padding, $moved cells legalized, [dict size $nets] nets routed again"
+  puts "Tie and spare cells: [llength $faults] without their padding, $moved cells legalized, [dict size $nets] nets routed again"
 }
