@@ -75,7 +75,6 @@ export MIN_CLK_ROUTING_LAYER = met3
 # Placement
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
-export PRE_RESIZE_TCL        = $(FLOW_DIR)/resize_prepare.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/tie_padding.tcl
 export TIE_PADDING_TCL       = $(FLOW_DIR)/tie_padding.tcl

@@ -1,14 +1,13 @@
-# Port 0 read registers of the slice SRAMs beside their pins, between
-# global placement and repair
+# Port 0 read registers of the slice SRAMs beside their pins, after global
+# placement
 
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # dout0 leaves the bottom edge half a cycle late, and its register feeds the
 # register file a cycle later. The placer pulls these registers towards the
 # register file, so each is put just under its dout0 pin, and its read flag
 # under the middle of the data pins.
-set gap [expr {round($::env(SRAM_HALO) * $dbu)}]
+set gap [expr {round($::env(SRAM_HALO) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set moved 0
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]

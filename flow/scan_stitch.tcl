@@ -60,6 +60,56 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# SRAMs with their halos
+proc macro_boxes {} {
+  global block
+  set halo [expr {round($::env(SRAM_HALO) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+proc inside_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# The nearest point beside a macro, for a point inside one
+proc legal_point {x y} {
+  set box [inside_macro $x $y]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  set options [list [list [expr {$x - $x0}] [expr {$x0 - 2000}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 2000}] $y] \
+    [list [expr {$y - $y0}] $x [expr {$y0 - 2000}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 2000}]]]
+  return [lrange [lindex [lsort -integer -index 0 $options] 0] 1 2]
+}
+
+# Where a cell will stand after legalization. Global placement leaves some
+# cells over an SRAM, and detailed placement then moves them to its edge, up
+# to 400 um (run R39), so chains, trees and spare groups take them there.
+proc placed_centre {inst} {
+  return [legal_point {*}[centre $inst]]
+}
+
+set ::macro_boxes [macro_boxes]
+
+# Port 0 read registers go beside their SRAM pins first, so that the chains,
+# trees and spare groups see them where they will stay
+source [file join [file dirname [info script]] read_registers.tcl]
+
 # North through the west half, south through the east half
 proc order_chain {flops} {
   set by_x [lsort -integer -index 1 $flops]
@@ -96,7 +146,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
     continue
   }
-  lassign [centre $inst] x y
+  lassign [placed_centre $inst] x y
   lappend members([clock_domain [[$inst findITerm CLK] getNet]]) [list $inst $x $y]
 }
 puts "Scan: clk_rx [llength $members(rx)], clk_ring [llength $members(ring)], clk_evt [llength $members(evt)] flops"
@@ -203,8 +253,8 @@ proc buffer_level {sinks tile cell prefix} {
   set tile [expr {round($tile * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   array set groups {}
   foreach sink $sinks {
-    set box [[$sink getInst] getBBox]
-    set key "[expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}]"
+    lassign [placed_centre [$sink getInst]] x y
+    set key "[expr {$x / $tile}],[expr {$y / $tile}]"
     lappend groups($key) $sink
   }
   set inputs {}
@@ -213,16 +263,14 @@ proc buffer_level {sinks tile cell prefix} {
     set sum_x 0
     set sum_y 0
     foreach sink $groups($key) {
-      lassign [centre [$sink getInst]] x y
+      lassign [placed_centre [$sink getInst]] x y
       incr sum_x $x
       incr sum_y $y
     }
     set members [llength $groups($key)]
     set x [expr {$sum_x / $members}]
     set y [expr {$sum_y / $members}]
-    if {[info exists ::macro_boxes]} {
-      lassign [legal_point $x $y] x y
-    }
+    lassign [legal_point $x $y] x y
     set buffer [new_buffer "${prefix}_$count" $cell $x $y]
     lappend ::tree_buffers $buffer
     set net [odb::dbNet_create $block "${prefix}_net_$count"]
@@ -269,42 +317,6 @@ proc unbuffered_sinks {net parity} {
 # their halos. One hub net to all top buffers of a quadrant was buffered by
 # repair as a chain that passed every one of them, and the far buffer's
 # registers missed recovery by 0.64 ns (run R37).
-proc macro_boxes {} {
-  global block
-  set halo [expr {round($::env(SRAM_HALO) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-  }
-  return $boxes
-}
-
-proc inside_macro {x y} {
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      return $box
-    }
-  }
-  return ""
-}
-
-# The nearest point beside a macro, for a point inside one
-proc legal_point {x y} {
-  set box [inside_macro $x $y]
-  if {$box eq ""} {
-    return [list $x $y]
-  }
-  lassign $box x0 y0 x1 y1
-  set options [list [list [expr {$x - $x0}] [expr {$x0 - 2000}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 2000}] $y] \
-    [list [expr {$y - $y0}] $x [expr {$y0 - 2000}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 2000}]]]
-  return [lrange [lindex [lsort -integer -index 0 $options] 0] 1 2]
-}
-
 # Repeaters from one point to another, x first, driven by net. Returns the
 # net that reaches the far end.
 proc repeater_chain {net x0 y0 x1 y1 prefix} {
@@ -541,7 +553,6 @@ foreach inst [$block getInsts] {
 set reset_levels {100 sky130_fd_sc_hd__buf_8 300 sky130_fd_sc_hd__buf_12 900 sky130_fd_sc_hd__buf_16}
 set ::keep_tree 1
 set ::trunk_spacing 400
-set ::macro_boxes [macro_boxes]
 set count 0
 foreach root [lsort [array names resets]] {
   if {$resets($root) > 1000} {

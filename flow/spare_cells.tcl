@@ -45,9 +45,11 @@ proc inst_area {inst} {
   return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
+# A register or group over an SRAM after global placement is legalized to
+# the SRAM's edge, so it counts there
 proc centre {inst} {
   set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [legal_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc distance {a b} {
@@ -221,7 +223,7 @@ proc sampled_seeds {members count} {
   set seeds {}
   for {set group 0} {$group < $count} {incr group} {
     set box [[lindex $sorted [expr {int(($group + 0.5) * [llength $sorted] / $count)}] 1] getBBox]
-    lappend seeds [list [$box xMin] [$box yMin]]
+    lappend seeds [legal_point [$box xMin] [$box yMin]]
   }
   return $seeds
 }
@@ -268,7 +270,7 @@ proc grid_seeds {members count} {
     lassign $squares($key) logic nearest choice
     if {$logic >= $share / 2} {
       set box [$choice getBBox]
-      lappend seeds [list [$box xMin] [$box yMin]]
+      lappend seeds [legal_point [$box xMin] [$box yMin]]
     }
   }
   return [list $pitch $seeds]
@@ -307,7 +309,7 @@ proc reach_seeds {registers seeds} {
     set best {}
     foreach candidate [in_reach $entry binned covered $radius] {
       set box [[lindex $candidate 2] getBBox]
-      set seed [clear_of_entries [expr {[$box xMin] - 12 * $dbu}] [$box yMin]]
+      set seed [legal_point {*}[clear_of_entries [expr {[$box xMin] - 12 * $dbu}] [$box yMin]]]
       set reached [in_reach [concat $seed [list {}]] binned covered $radius]
       if {$best eq {} || [llength $reached] > [llength [lindex $best 1]]} {
         set best [list $seed $reached]
