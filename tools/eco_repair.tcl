@@ -13,8 +13,12 @@ set_opt_config -area_per_period 20
 # the padding of a spare tie cell.
 set arguments [list -extract_args [list -ext_model_file $::eco_rules] -route_args $::eco_route_args \
   -design_args [list -slew_margin 15 -cap_margin 15] -skip_antennas]
+# A limits round mends slew and load alone: with its setup margin far below
+# any slack it repairs no timing.
 if {$::env(ECO_KIND) eq "setup"} {
   repair_routed_timing {*}$arguments -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold -all_gains
+} elseif {$::env(ECO_KIND) eq "limits"} {
+  repair_routed_timing {*}$arguments -setup_margin -100 -skip_hold
 } else {
   repair_routed_timing {*}$arguments -hold_margin $::env(ECO_HOLD_MARGIN)
 }
