@@ -82,9 +82,12 @@ REBALANCE_SETTINGS = \
 # (run R18). The hold round of the layout constraints keeps 0.05 ns, since
 # at 0.10 ns it downsized the scan_in[0] port buffer on its long wire and
 # broke the slew limit at the slow corner, which it does not see (run R19).
+# The hold rounds still put hold buffers at the end of long wires from weak
+# drivers, up to 1.01 ns of slew at ss (runs R39b and R39c), so a last round
+# at the slow corner mends slew and load alone.
 FILL_CELLS := $(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))
 ECO_ROUNDS := setup:slow:$(BACKEND_SDC):setup:0.25 hold:fast:$(BACKEND_SDC):hold:0.05 \
-              capture:fast:constraints/capture.sdc:hold:0.10
+              capture:fast:constraints/capture.sdc:hold:0.10 limits:slow:$(BACKEND_SDC):limits:0
 ECO_SETTINGS = \
   TIE_PADDING_TCL=flow/tie_padding.tcl \
   ECO_MAX_SLEW=0.435 \

@@ -211,9 +211,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[$port getNet] eq "NULL"} {
     $port connect [odb::dbNet_create $block "scan_in\[$chain\]"]
   }
-  set buffer [new_buffer "scan_in_buffer_$chain" sky130_fd_sc_hd__buf_2 $port_x $row_y]
+  # The hold rounds of the ECO, at the fast corner, downsized this buffer
+  # below a hold buffer 335 um away, to 0.90 ns of slew at ss (run R39b)
+  set buffer [new_buffer "scan_in_buffer_$chain" sky130_fd_sc_hd__buf_4 $port_x $row_y]
   [$buffer findITerm A] connect [$port getNet]
   set previous [output_net $buffer X]
+  $buffer setDoNotTouch 1
 
   foreach inst $flops {
     [$inst findITerm SCD] connect $previous
