@@ -43,7 +43,7 @@ $(BUILD)/synth.hash:     HASHED = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tool
 $(BUILD)/floorplan.hash: HASHED = $(BUILD)/synth/balaton_evr.v $(SDC_FILES) flow/config.mk tools/tools.mk \
                                   flow/floorplan.tcl flow/scan_twin.tcl flow/scan_swap.tcl flow/floorplan_rows.tcl flow/clock_controllers.tcl flow/pdn.tcl \
                                   flow/save_def.tcl flow/cell_lef.awk $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF)
-$(BUILD)/place.hash:     HASHED = $(BUILD)/floorplan.hash flow/read_registers.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_regions.tcl flow/tie_padding.tcl flow/pdn_check.tcl \
+$(BUILD)/place.hash:     HASHED = $(BUILD)/floorplan.hash flow/read_registers.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_regions.tcl flow/tie_padding.tcl flow/pdn_check.tcl flow/detail_place_hook.tcl flow/density_cap.tcl \
                                   flow/constraints_again.tcl
 $(BUILD)/grt.hash:       HASHED = $(BUILD)/place.hash flow/trial_route.tcl flow/placed_timing.tcl scripts/layout_images.tcl
 $(BUILD)/cts_trunk.hash: HASHED = $(BUILD)/place.hash flow/cts_trunk.tcl Makefile

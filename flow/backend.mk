@@ -46,7 +46,9 @@ CTS_SETTINGS = \
 
 # Global and detailed routing, antenna repair, filler cells
 # Setup is repaired to 0.3 ns on the global routes, because the extracted
-# layout has lost about that much on the same paths.
+# layout has lost about that much on the same paths. The ECO rounds add
+# about a point to the densest bins, which the routed layout keeps under
+# 90%.
 MACRO_INPUT_GATE_AREA := 0.06
 ROUTE_SLEW_MARGIN     ?= 20
 ROUTE_LIMIT_ROUNDS    ?= 2
@@ -56,6 +58,7 @@ ROUTE_SETTINGS = \
   POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_limits.tcl \
   ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) \
   ROUTE_LIMIT_ROUNDS=$(ROUTE_LIMIT_ROUNDS) \
+  ROUTE_BIN_LIMIT=0.88 \
   ROUTE_LAYER_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" \
   MACRO_INPUT_GATE_AREA=$(MACRO_INPUT_GATE_AREA) \
   HOLD_SLACK_MARGIN=0.1 \
@@ -114,8 +117,8 @@ $(BUILD)/%.settings: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 upper = $(shell echo $(1) | tr a-z A-Z)
 
-$(BUILD)/cts.hash:   HASHED = $(BUILD)/place.hash $(BUILD)/cts.settings flow/cts.tcl flow/post_cts.tcl flow/tie_padding.tcl $(SDC_FILES)
-$(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl flow/route_limits.tcl flow/tie_padding.tcl
+$(BUILD)/cts.hash:   HASHED = $(BUILD)/place.hash $(BUILD)/cts.settings flow/cts.tcl flow/post_cts.tcl flow/density_cap.tcl flow/tie_padding.tcl $(SDC_FILES)
+$(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl flow/route_limits.tcl flow/density_cap.tcl flow/tie_padding.tcl
 $(BUILD)/rebalance.hash: HASHED = $(BUILD)/route.hash $(BUILD)/rebalance.settings flow/clock_rebalance.tcl scripts/clock_tree_pins.tcl constraints/func.sdc $(SDC_FILES)
 $(BUILD)/eco.hash:   HASHED = $(BUILD)/rebalance.hash $(BUILD)/eco.settings flow/eco.tcl flow/tie_padding.tcl flow/tie_check.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
 $(BUILD)/final.hash: HASHED = $(BUILD)/eco.hash $(BUILD)/final.settings flow/fill_keepout.tcl flow/final.tcl scripts/extract_spef.tcl scripts/gds_pins.py

@@ -74,11 +74,16 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
 export PLACE_DENSITY         = 0.62
+# Densest 50 um bin after detailed placement, and after the clock trees. The
+# later repair added up to 4.4 points to a bin this dense (run R39b), and the
+# routed layout may have no bin over 90%.
+export PLACE_BIN_LIMIT       = 0.85
+export CTS_BIN_LIMIT         = 0.87
 export GPL_TIMING_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/tie_padding.tcl
 export TIE_PADDING_TCL       = $(FLOW_DIR)/tie_padding.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/pdn_check.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_hook.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/constraints_again.tcl
 export SCAN_CHAINS           = 16
 export SCAN_EVT_CHAINS       = 14

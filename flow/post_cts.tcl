@@ -206,5 +206,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+source [file join [file dirname [info script]] density_cap.tcl]
+spread_dense_bins $::env(CTS_BIN_LIMIT)
 check_placement -verbose
 

@@ -29,10 +29,13 @@ for {set round 1} {$round <= $::env(ROUTE_LIMIT_ROUNDS)} {incr round} {
 estimate_parasitics -global_routing
 puts "Route limits: after $::env(ROUTE_LIMIT_ROUNDS) rounds, [limit_violations] pins over a limit on the global routes"
 
-# Timing again on the new routes, then the guides that detailed routing reads
+# Timing again on the new routes, the densest bins spread once more, then
+# the guides that detailed routing reads
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 global_route -start_incremental
 detailed_placement
+source [file join [file dirname [info script]] density_cap.tcl]
+spread_dense_bins $::env(ROUTE_BIN_LIMIT)
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts "Route limits: [limit_violations] pins over a limit, setup WNS [format %.3f [worst_slack -max]] ns, hold WNS [format %.3f [worst_slack -min]] ns"
