@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] .. scripts clock_tree_pins.tcl]
 set work $::env(REBALANCE_WORK)
 file mkdir $work
 set tolerance $::env(REBALANCE_TOLERANCE)
+set skew_budget $::env(REBALANCE_SKEW)
+set setup_margin $::env(REBALANCE_SETUP_MARGIN)
 
 read_liberty $::env(LIB_SLOW)
 read_liberty $::env(SRAM_LIB)
@@ -88,6 +90,24 @@ proc earliest {pins} {
   return $early
 }
 
+# Worst setup slack into the registers and SRAMs behind a tap's clock pins
+proc endpoint_slack {pins} {
+  set worst 1e30
+  foreach clock_pin $pins {
+    set cell [get_cells -of_objects $clock_pin]
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      if {$pin eq $clock_pin} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 proc report_taps {label} {
   global domain_earliest
   set floor -1e30
@@ -109,14 +129,19 @@ proc report_taps {label} {
 
 extract before
 set floor [report_taps before]
+set lowest [expr {min($domain_earliest, $floor + $tolerance - $skew_budget)}]
 
 # Delay cells out of late taps
 # The tree stage balances the taps on placement estimates, and routing makes
 # the delay cells slower than estimated, so a tap brought up to the others
 # can come out latest (run R38). A tap whose latest register is later than
 # those of the taps without delay cells loses cells from its tap end, but
-# never so many that its earliest register comes before the domain's
-# earliest, so the skew cannot grow. Taking out the cell nearest the tap
+# never so many that its earliest register comes more than REBALANCE_SKEW
+# before them, or before the domain's earliest where that is earlier still,
+# and never so many that setup into its registers keeps less than
+# REBALANCE_SETUP_MARGIN, since an earlier capture clock takes from it and
+# the ECO rounds could not win it back (run R39e). Taking out the cell nearest
+# the tap
 # leaves the next one to drive the tap's large inverter, so the tap gains
 # about what that next cell gave while it drove a delay cell.
 # The last cell of a chain gives its whole delay less what the trunk driver
@@ -129,6 +154,7 @@ foreach tap [taps] {
   lassign $tap name pins chain
   set late [latest $pins]
   set early [earliest $pins]
+  set slack [endpoint_slack $pins]
   set taken 0
   while {$taken < [llength $chain] && $late > $floor + $tolerance} {
     set cell [lindex $chain $taken]
@@ -139,11 +165,12 @@ foreach tap [taps] {
       set cell_name [tree_plain_name $cell]
       set gain [expr {0.85 * ([arrival $cell_name/X] - [arrival $cell_name/A])}]
     }
-    if {$early - $gain < $domain_earliest} {
+    if {$early - $gain < $lowest || $slack - $gain < $setup_margin} {
       break
     }
     set late [expr {$late - $gain}]
     set early [expr {$early - $gain}]
+    set slack [expr {$slack - $gain}]
     incr taken
   }
   if {$taken == 0} {
@@ -172,8 +199,8 @@ foreach tap [taps] {
     $input setDoNotTouch 1
   }
   lappend changed_nets $input
-  puts [format "Rebalance: %s latest %.3f ns, %d of %d delay cells out, about %.3f ns expected" \
-    $name [latest $pins] $taken [llength $chain] $late]
+  puts [format "Rebalance: %s latest %.3f ns, %d of %d delay cells out, about %.3f ns expected, setup slack about %.3f ns" \
+    $name [latest $pins] $taken [llength $chain] $late $slack]
 }
 
 foreach net $changed_nets {
