@@ -473,6 +473,11 @@ own-checks: $(FINAL)/balaton_evr.def
 	$(call CHECK_RESULT,$(CHECKS)/tie_neighbours.log) || status=1; \
 	$(CHECK_ENV) $(call PNR_RUN,scripts/spare_reach.tcl) > $(CHECKS)/spare_reach.log 2>&1 || status=1; \
 	$(call CHECK_RESULT,$(CHECKS)/spare_reach.log) || status=1; \
+	$(CHECK_ENV) $(call PNR_RUN,scripts/routed_wire.tcl) > $(CHECKS)/routed_wire.log 2>&1 || status=1; \
+	$(call CHECK_RESULT,$(CHECKS)/routed_wire.log) || status=1; \
+	FINAL_DB=$(BUILD)/final.odb SETTINGS=flow/config.mk DENSITY_DIR=$(CHECKS)/density \
+	  $(call PNR_RUN,scripts/density_map.tcl) > $(CHECKS)/densest_bin.log 2>&1 || status=1; \
+	$(call CHECK_RESULT,$(CHECKS)/densest_bin.log) || status=1; \
 	for stage in floorplan routed; do \
 	  log=$(CHECKS)/utilization.$$stage.log; \
 	  STAGE=$$stage FLOORPLAN_DB=$(BUILD)/floorplan.odb SYNTH_NETLIST=$(BUILD)/synth/balaton_evr.v $(CHECK_ENV) \
@@ -523,6 +528,11 @@ check-cases: $(FINAL)/balaton_evr.def $(VIEW_CASE_FILES)
 	FINAL_DB=$(BUILD)/final.odb FAULTY_DB=$(FAULTS)/cells.odb $(call PNR_RUN,tests/cases/cell_area_fault.tcl) > $(FAULTS)/cell_fault.log 2>&1; \
 	STAGE=routed $(CHECK_ENV) FINAL_DB=$(FAULTS)/cells.odb $(call PNR_RUN,scripts/utilization.tcl) > $(FAULTS)/utilization.log 2>&1; \
 	$(call EXPECT_MISS,utilization); \
+	$(CHECK_ENV) SETTINGS=tests/cases/tight_limits.mk $(call PNR_RUN,scripts/routed_wire.tcl) > $(FAULTS)/routed_wire.log 2>&1; \
+	$(call EXPECT_MISS,routed_wire); \
+	FINAL_DB=$(BUILD)/final.odb SETTINGS=tests/cases/tight_limits.mk DENSITY_DIR=$(FAULTS)/density \
+	  $(call PNR_RUN,scripts/density_map.tcl) > $(FAULTS)/densest_bin.log 2>&1; \
+	$(call EXPECT_MISS,densest_bin); \
 	tests/cases/scan_length_fault.sh $(CHECKS)/scan_chains.txt $(FAULTS)/scan_chains.txt; \
 	NETLIST=$(FINAL)/balaton_evr.v CHAINS=$(FAULTS)/scan_chains.txt WORK=$(FAULTS)/scan \
 	  SIM_FOUR_STATE="$(SIM_FOUR_STATE)" scripts/scan_flush.sh > $(FAULTS)/scan_flush.log 2>&1; \

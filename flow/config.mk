@@ -64,6 +64,11 @@ export NORTH_BAND        = 300
 # derives it from the densest layout that has routed clean.
 export ROUTED_UTILIZATION_LIMIT = 73
 
+# Routed signal wire and the densest 50 um bin after routing, which our own
+# checks hold to release 1.1's figures
+export ROUTED_WIRE_LIMIT = 7.95
+export ROUTED_BIN_LIMIT  = 90
+
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 

@@ -276,3 +276,24 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $bins] 0 14] {
   puts [format "  %5.1f%%  bin %2d,%2d  x %6.1f to %6.1f  y %6.1f to %6.1f  %-14s %s" [expr {100.0 * $density}] \
     $column $row [um $x0] [um $x1] [um $y0] [um $y1] $region $unit]
 }
+
+# With the flow's settings given, the densest bin is judged against the
+# plan's limit
+if {[info exists ::env(SETTINGS)]} {
+  set settings [open $::env(SETTINGS)]
+  while {[gets $settings line] >= 0} {
+    if {[regexp {^export\s+(\w+)\s*=\s*(\S+)\s*$} $line -> name value]} {
+      set setting($name) $value
+    }
+  }
+  close $settings
+  if {[llength $bins] == 0} {
+    error "no bin with half its area free in $::env(FINAL_DB)"
+  }
+  set limit $setting(ROUTED_BIN_LIMIT)
+  lassign [lindex [lsort -real -decreasing -index 0 $bins] 0] density column row region unit x0 y0
+  set verdict [expr {100.0 * $density <= $limit ? "PASS" : "MISS"}]
+  puts [format "%s densest bin: %.1f%% at x %.1f um, y %.1f um in the %s (limit %s%%)" $verdict \
+    [expr {100.0 * $density}] [um $x0] [um $y0] $region $limit]
+  exit [expr {$verdict ne "PASS"}]
+}
