@@ -24,8 +24,9 @@ set_false_path -to [get_ports {trig_pulse* trig_code* ring_out_data* ring_out_va
 source [file join $constraints_dir crossings.tcl]
 
 # Controller muxes
-# The fast gate's enable is the pulse window register, which the timer cannot
-# hold, so both clocks reach the domain through the controller's OR. The window
-# stays closed while scan_en is high, so only one of them ever passes the OR.
+# The fast gate's enable comes from registers, the synchronized test_mode and
+# the pulse window, which the timer cannot hold, so both clocks reach the domain
+# through the controller's OR. The window stays closed while scan_en is high,
+# so only one of them ever passes the OR.
 set_clock_groups -logically_exclusive -group clk_rx -group scan_clk
 set_clock_groups -logically_exclusive -group clk_evt -group scan_clk

@@ -27,7 +27,9 @@ since the region tree's joined nodes fail the equivalence proof, so those
 fixes stand in the region tree of commit 8be7b99 and in its runs. Of them,
 R7-6, R7-7, R7-9, R7-10 and R7-13 hold for release 1.4's tree as well, and
 the checks they name pass on it (run R36); R7-2 to R7-5, R7-8 and R7-12 are
-fixes of the region tree alone. The test or run in the last column is the one that
+fixes of the region tree alone. An eighth review worked cases through the
+synchronized test_mode of release 1.6 and the specification's text on mode
+changes, with a simulation of each case it reports, and added R8-1 to R8-5. The test or run in the last column is the one that
 shows the fix.
 
 First review
@@ -652,3 +654,61 @@ Seventh review
        the tree, and the own clock report measures skew over the pins below
        the controller's OR
      - Own clock report
+
+Eighth review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8-1
+     - clk_rx held low from 301 ns, test_mode rising at 500 ns and clk_rx
+       starting again at 1,532 ns: the synchronized test_mode still shows
+       functional mode, so the gate passes two clk_rx pulses between
+       scan_clk pulses and chain 0 shifts two places too many
+     - moderate
+     - The specification and the integration notes require clk_rx and
+       clk_evt to run across a change, and state the two pulses of a clock
+       that was stopped. Only the raw pin at the gate would cure it, which
+       is the fault that the synchronizer mends
+     - None; the mode change and at-speed testbenches run both fast clocks
+       throughout
+   * - R8-2
+     - The clk_ring rule of no rising edge within 0.5 ns of a change holds
+       at the pins, but the window lies at the gate, offset by the two
+       paths' difference that nothing times, and the gate's setup at a
+       0.5 ns input slew is 0.597 ns
+     - moderate
+     - clk_ring is held low from 80 ns before a change until 80 ns after
+       it, like scan_clk. The ring node runs on scan_clk in test mode
+     - None (a condition on the tester)
+   * - R8-3
+     - The text gave 37 ns from the synchronizer's input and left out the
+       50 ns that the layout allows from the pin, 87 ns against the 80 ns
+       of quiet scan_clk
+     - low
+     - Counted exactly: the last old pulse ends within 23 ns and the new
+       mode starts within 28 ns of the change reaching the synchronizer, so
+       within 78 ns of the pin
+     - tests/mode_change_tb.sv judges the new mode from 28 ns after each
+       change
+   * - R8-4
+     - The 120 ns of a clk_ring synchronizer and the 37 ns of the fast ones
+       were counted in different ways
+     - low
+     - Both counted to the first edge in the new mode: 28 ns and 120 ns
+     - None (documentation)
+   * - R8-5
+     - The specification said that every controller flop is held clear
+       while scan_en is high, and a constraint comment named the window
+       register alone as the gate's enable
+     - low
+     - Only the window's flops are held clear; the comment names both
+       registers of the enable
+     - None (documentation)

@@ -206,7 +206,12 @@ In shift mode (test_mode and scan_en high) every chain shifts on scan_clk.
 scan_en has 20 ns of input budget against scan_clk, and the layout
 constraints time it to every flop and clock-gate test pin within 30 ns, so it
 has settled everywhere before the launch pulse. test_mode and test_domain
-must be static during a pattern.
+must be static during a pattern. They may change only while scan_clk and
+clk_ring are held low from 80 ns before the change until 80 ns after it and
+clk_rx and clk_evt run. The fast controllers take test_mode through a
+synchronizer, so every clk_rx and clk_evt pulse is whole or absent across
+the change (*BALATON-EVR specification*, section Test modes and clock
+controllers).
 
 In capture, test_domain selects the one domain that receives clock pulses
 (1 for clk_rx, 2 for clk_evt, 0 for the ring node on one scan_clk pulse), so

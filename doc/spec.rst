@@ -561,7 +561,8 @@ Each fast domain has a controller with one library clock gate on its fast
 clock and one on scan_clk, and an OR of the two gated clocks. The ring domain
 has the same mux without the pulse logic. The fast gate is enabled in
 functional mode and during the capture window. Its own flops run on the fast
-clock, are not scanned and are held clear while scan_en is high.
+clock and are not scanned, and the window's flops are held clear while
+scan_en is high.
 
 The capture window follows the fall of scan_en, synchronized by two flops in
 the fast domain. Once the second flop shows scan_en low, the controller counts
@@ -575,13 +576,29 @@ before the launch pulse. Sign-off's shift mode holds scan_en by case
 analysis and does not time it.
 
 test_mode and test_domain stay constant during a pattern. Outside a pattern
-they may change only while scan_clk is held low from 80 ns before the change
-until 80 ns after it, because each controller ORs two independently gated
-clocks. These inputs reach the gates without a synchronizer, within the 50 ns
-that the layout allows them, and a gate takes a new enable only while its own
-clock is low. So within 70 ns (50 ns and half a clk_ring period) every
-functional gate, clk_ring's included, has taken the new enable and finished
-any pulse in progress, while the scan_clk gates pass nothing.
+they may change only while scan_clk and clk_ring are held low from 80 ns
+before the change until 80 ns after it, and while clk_rx and clk_evt run,
+because each controller ORs two independently gated clocks. Each fast
+controller takes test_mode through a two-flop synchronizer on its own fast
+clock, and its fast gate and capture window use the synchronized value, so
+the gate's enable changes only just after a rising edge of the clock that it
+gates. Every clk_rx and clk_evt pulse is therefore whole or absent across a
+mode change. A change that reaches the synchronizer inside the setup window
+of an edge can leave its first stage to settle for a cycle, so the gate
+passes its last pulse of the old mode within two periods, the setup window
+and a high phase (23 ns), and takes the new mode from the next rising edge,
+within 28 ns. The layout bounds the path from the pin to the synchronizer at
+50 ns, so both happen within 78 ns of the change at the pin, while scan_clk
+is still low. A fast clock that is stopped at a change still passes its
+first two pulses in the old mode when it starts again, so it must start
+before the next pattern.
+
+The scan_clk gates and the clk_ring gate take test_mode without a
+synchronizer, since their clocks are low around a change and a latch gate
+takes a new enable cleanly while its clock is low. A synchronizer on
+clk_ring would hold the old mode for up to three clk_ring periods (120 ns),
+longer than the 80 ns. In test mode the ring node runs on scan_clk and needs
+no clk_ring.
 
 Paths between domains are not captured at speed, because in one capture only
 one domain receives a clock.
@@ -666,6 +683,22 @@ has not been shown to route much denser, so the limit adds to 71.6% only the
 growth that a routed layout can still take within the targets, the hold
 buffers of at most 2% of the cell area: 71.6% x 1.02 = 73.0%. A layout above
 it must route clean before the limit is derived again from it.
+
+No 50 um bin may hold more than 90% of its open area in cells after
+routing, and the routed signal wire stays under 7.95 m, release 1.1's
+figure. Global placement ends with about a tenth of the cell area over its
+target density, and each repair adds to the crowded bins, so the flow
+spreads them three times: after detailed placement, after the clock trees
+and before detailed routing, every bin over 85%, 87% and 88% in turn has
+its cells padded by a site on each side for one legalization, until none is
+over. The ECO rounds then add about a point.
+
+Some cells move far after global placement. Detailed placement moves a cell
+left over an SRAM to the SRAM's edge, up to 400 um, so the scan chains, the
+scan_en and reset trees and the spare groups, which are built right after
+global placement, take such a cell at the nearest point beside the SRAM's
+halo. The port 0 read registers go beside their SRAM's dout0 pins before any
+of these are built.
 
 Release 1.1 keeps this arrangement. An arrangement that holds each slice's
 port 1 capture, prefetch, queue, head compare and fire register in a region
@@ -803,11 +836,18 @@ latest register then splits as follows (routed and extracted at ss):
 The rest of the gap lies in the trunk. The spine's three stages take about
 1.2 ns to the centre of the sinks, and the H-tree's lower levels end in runs
 of 10 to 200 um where the channels squeeze its nodes together, each still a
-stage of 0.1 to 0.2 ns. Taps with a delay cell ahead of them come about
-0.06 ns after the largest taps once routed, since the balancing works on
-placement estimates. In R38 the tap of slice 2's SRAM clocks took three
-delay cells and came out latest, 4.585 ns, over the 4.5 ns limit of the
-requirements. Both stand open in signoff/pending.
+stage of 0.1 to 0.2 ns. The 4.0 ns target stands open in signoff/pending.
+
+The tree stage pads early taps with delay cells against placement
+estimates, and routing makes those cells slower, so a padded tap can come
+out latest (4.585 ns in R38). A stage between routing and the ECO rounds
+(``flow/clock_rebalance.tcl``) therefore measures every tap on the routed
+layout, extracted with sign-off's slow rules, in functional mode. A tap
+whose latest register comes more than 0.02 ns after the latest tap without
+delay cells loses delay cells from its tap end, as long as its earliest
+register stays within 0.5 ns of that tap and setup into its registers keeps
+0.1 ns, since an earlier capture clock takes from it. The changed nets are
+routed again before the ECO rounds.
 
 A tree of a branch for each region, described below, reached 3.896 ns
 routed and extracted (run R33j), but only with nodes of four clkinv_16
@@ -876,7 +916,9 @@ Spare cells
 
 The layout carries spare cells, so that a fix after release can be made in
 metal alone. They are added after global placement, in groups, over four
-regions that are found by the hierarchy of their cells.
+regions that are found by the hierarchy of their cells. A register or a
+group's seed that global placement leaves over an SRAM counts at the
+nearest point beside the SRAM's halo, where detailed placement will put it.
 
 .. list-table::
    :header-rows: 1

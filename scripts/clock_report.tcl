@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 source constraints/$mode.sdc
 
 # The fast gates close while scan_en is high, which the timer cannot see
-# through the pulse window register, so they are held closed in shift mode.
+# through the registers of their enable, so they are held closed in shift mode.
 if {$mode eq "shift"} {
   set_case_analysis 0 [get_pins {u_clkctl_rx.u_fast_gate.u_gate/GATE u_clkctl_evt.u_fast_gate.u_gate/GATE}]
 }

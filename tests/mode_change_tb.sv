@@ -146,8 +146,9 @@ module mode_change_tb;
   // The gates and the synchronizers start unknown, so the watches start at 300 ns
   localparam longint WATCH_FROM_PS = 300_000;
 
-  // The gates take a new enable within 50 ns of the pins plus half a clk_ring period
-  localparam longint SETTLE_PS = 70_000;
+  // A fast gate takes the new mode from the third rising edge of its clock after
+  // the change, 27.3 ns at most
+  localparam longint SETTLE_PS = 28_000;
 
   // Offsets of the test_mode change from the clock edge, never 0
   localparam int OFFSET_FIRST_PS = -500;
