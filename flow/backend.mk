@@ -66,6 +66,13 @@ ROUTE_SETTINGS = \
   MAX_REPAIR_ANTENNAS_ITER_GRT=5 \
   MAX_REPAIR_ANTENNAS_ITER_DRT=5
 
+# Antenna rule at the SRAM pins by sign-off's own check, on the routed layout
+# and again after the ECO rounds
+ANTENNA_ENV = $(LAYOUT_ENV) TIE_PADDING_TCL=flow/tie_padding.tcl FILL_CELLS="$(FILL_CELLS)" \
+  ANTENNA_LEFS="$(TECH_LEF) $(CELL_LEF_COPY) $(BUILD)/lib/$(SRAM).lef" \
+  ROUTE_LAYER_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" \
+  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3
+
 # clk_evt taps balanced again on the routed layout, in functional mode at the
 # slow corner. A tap is left alone within this much of the latest tap that
 # carries no delay cell, keeps its registers within a skew of 0.5 ns of
@@ -123,8 +130,8 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 
 $(BUILD)/cts.hash:   HASHED = $(BUILD)/place.hash $(BUILD)/cts.settings flow/cts.tcl flow/post_cts.tcl flow/density_cap.tcl flow/tie_padding.tcl $(SDC_FILES)
 $(BUILD)/route.hash: HASHED = $(BUILD)/cts.hash $(BUILD)/route.settings flow/route.tcl flow/route_limits.tcl flow/density_cap.tcl flow/tie_padding.tcl
-$(BUILD)/rebalance.hash: HASHED = $(BUILD)/route.hash $(BUILD)/rebalance.settings flow/clock_rebalance.tcl scripts/clock_tree_pins.tcl constraints/func.sdc $(SDC_FILES)
-$(BUILD)/eco.hash:   HASHED = $(BUILD)/rebalance.hash $(BUILD)/eco.settings flow/eco.tcl flow/tie_padding.tcl flow/tie_check.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
+$(BUILD)/rebalance.hash: HASHED = $(BUILD)/route.hash $(BUILD)/rebalance.settings flow/clock_rebalance.tcl scripts/clock_tree_pins.tcl flow/macro_antennas.tcl flow/antenna_check.tcl flow/tie_padding.tcl $(SDC_FILES)
+$(BUILD)/eco.hash:   HASHED = $(BUILD)/rebalance.hash $(BUILD)/eco.settings flow/eco.tcl flow/tie_padding.tcl flow/tie_check.tcl flow/macro_antennas.tcl flow/antenna_check.tcl $(ECO_REPAIR_TCL) $(SDC_FILES)
 $(BUILD)/final.hash: HASHED = $(BUILD)/eco.hash $(BUILD)/final.settings flow/fill_keepout.tcl flow/final.tcl scripts/extract_spef.tcl scripts/gds_pins.py
 
 $(BUILD)/cts.hash:   $(BUILD)/place.def $(BUILD)/cts.settings
@@ -163,9 +170,13 @@ $(BUILD)/route.def: $(BUILD)/route.hash
 # clk_evt taps balanced again on the routed layout
 rebalance: $(BUILD)/rebalance.odb
 
-$(BUILD)/rebalance.odb: $(BUILD)/rebalance.hash
+$(BUILD)/rebalance.odb: $(BUILD)/rebalance.hash $(BUILD)/lib/$(SRAM).lef
 	@mkdir -p $(BUILD)/rebalance
-	REBALANCE_IN=$(BUILD)/route.odb REBALANCE_OUT=$(BUILD)/rebalance.odb.tmp REBALANCE_WORK=$(BUILD)/rebalance \
+	ANTENNA_IN=$(BUILD)/route.odb ANTENNA_OUT=$(BUILD)/rebalance/antennas.odb ANTENNA_WORK=$(BUILD)/rebalance/antennas \
+	  $(ANTENNA_ENV) $(call PNR_RUN,flow/macro_antennas.tcl) > $(BUILD)/rebalance/antennas.log 2>&1 \
+	  || { tail -30 $(BUILD)/rebalance/antennas.log; exit 1; }
+	grep "^Antennas" $(BUILD)/rebalance/antennas.log
+	REBALANCE_IN=$(BUILD)/rebalance/antennas.odb REBALANCE_OUT=$(BUILD)/rebalance.odb.tmp REBALANCE_WORK=$(BUILD)/rebalance \
 	  $(REBALANCE_SETTINGS) $(LAYOUT_ENV) RCX_DIR=$(RCX_DIR) FILL_CELLS="$(FILL_CELLS)" \
 	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
 	  $(call PNR_RUN,flow/clock_rebalance.tcl) > $(BUILD)/rebalance.log 2>&1 || { tail -30 $(BUILD)/rebalance.log; exit 1; }
@@ -191,7 +202,10 @@ $(BUILD)/eco.def: $(BUILD)/eco.hash
 	  grep "^ECO" $(BUILD)/eco/$$name.log; \
 	  db=$(BUILD)/eco/$$name.odb; \
 	done; \
-	cp $$db $(BUILD)/eco.odb
+	ANTENNA_IN=$$db ANTENNA_OUT=$(BUILD)/eco.odb ANTENNA_WORK=$(BUILD)/eco/antennas \
+	  $(ANTENNA_ENV) $(call PNR_RUN,flow/macro_antennas.tcl) > $(BUILD)/eco/antennas.log 2>&1 \
+	  || { tail -30 $(BUILD)/eco/antennas.log; exit 1; }; \
+	grep "^Antennas" $(BUILD)/eco/antennas.log
 	STAGE_DB=$(BUILD)/eco.odb STAGE_DEF=$(BUILD)/eco.def.tmp $(call PNR_RUN,flow/save_def.tcl) > $(BUILD)/eco.def.log 2>&1 \
 	  || { tail -20 $(BUILD)/eco.def.log; exit 1; }
 	STAGE_DB=$(BUILD)/eco.odb NETLIST=$(BUILD)/eco.v $(call PNR_RUN,scripts/write_netlist.tcl) \
