@@ -392,11 +392,45 @@ markers.
      - 6.80 mm2
      - SIGNOFF PASS, 30 checks; clk_evt insertion 4.585 ns (4.5 ns
        missed), skew 0.583 ns; power 340.1 mW; release 1.5
+   * - R39
+     - Final layout of the synchronized test_mode, trials of the routed tap
+       balance, the placement from legal positions and the density spreading
+     - +0.136 ns (R39f, sign-off)
+     - 0 ns
+     - +0.115 ns (ff)
+     - 0 after detailed route
+     - 0 router
+     - 6.80 mm2
+     - Insertion 4.359 ns but reset path -0.457 ns (R39a); wire 7.632 m
+       (R39b); densest bin 88.1% (R39d); setup kept into late taps (R39f,
+       4.440 ns)
+   * - R40
+     - make signoff of 8fbe27b
+     - +0.136 ns (ss)
+     - 0 ns
+     - +0.115 ns (ff)
+     - 0 after detailed route
+     - 0 router, 0 deck
+     - 6.80 mm2
+     - SIGNOFF FAIL on antenna alone: met4 into slice 6's addr1[1] at 948
+       against 400, passed by the router's own check
+   * - R41
+     - make signoff, release 1.6
+     - +0.123 ns (ss)
+     - 0 ns
+     - +0.115 ns (ff)
+     - 0 after detailed route
+     - 0 router, 0 deck
+     - 6.80 mm2
+     - SIGNOFF PASS, 30 checks; clk_evt insertion 4.444 ns, skew
+       0.455 ns; power 338.5 mW; release 1.6
 
 runs/signoff.csv held the main figures of the sign-off run on R26, as
 ``signoff run --record`` wrote them, in place of R20's, and those of the
 ECO's sign-off run (name balaton_evr-eco1) from R30b, which R31 wrote again
 unchanged. Sign-off's record check compares every later whole run with it.
 R34 wrote its own figures in its clone, which were not taken in, since R34
-is not a release. Release 1.4's balaton_evr rows held R36's figures, and from release 1.5
-they hold R38's, as its ``make signoff SIGNOFF_ARGS=--record`` wrote them.
+is not a release. Release 1.4's balaton_evr rows held R36's figures, release
+1.5's R38's, and from release 1.6 they hold R41's, as its ``make signoff
+SIGNOFF_ARGS=--record`` wrote them. R40 wrote its figures in its own clone,
+which were not taken in, since it failed.
