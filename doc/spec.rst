@@ -807,31 +807,37 @@ latest register then splits as follows (routed and extracted at ss):
      - R26 (release 1.1)
      - R36 (release 1.4)
      - R38 (release 1.5)
+     - R41 (release 1.6)
    * - Controller, from the pin to the OR's output
      - 0.9 ns
      - 0.775 ns
      - 0.823 ns
      - 0.835 ns
+     - 0.771 ns
    * - Trunk: root, spine, six H-tree levels and the tap
      - 2.1 ns
      - 2.553 ns
      - 2.509 ns
      - 2.574 ns
+     - 2.714 ns
    * - Balancing delay ahead of the tap
      - with the local tree
      - 0.344 ns
      - 0.341 ns
      - 0.803 ns
+     - 0.339 ns
    * - Local tree below the tap
      - 0.8 ns, and 0.2 ns for balancing and routing
      - 0.734 ns
      - 0.682 ns
      - 0.373 ns
+     - 0.620 ns
    * - Insertion
      - 4.0 ns
      - 4.406 ns
      - 4.355 ns
      - 4.585 ns
+     - 4.444 ns
 
 The rest of the gap lies in the trunk. The spine's three stages take about
 1.2 ns to the centre of the sinks, and the H-tree's lower levels end in runs
@@ -847,7 +853,10 @@ whose latest register comes more than 0.02 ns after the latest tap without
 delay cells loses delay cells from its tap end, as long as its earliest
 register stays within 0.5 ns of that tap and setup into its registers keeps
 0.1 ns, since an earlier capture clock takes from it. The changed nets are
-routed again before the ECO rounds.
+routed again before the ECO rounds. In release 1.6 (R41) the latest
+register, a port 1 read register of slice 6, arrives at 4.444 ns behind a
+tap that keeps its one delay cell for setup, and the latest tap without
+delay cells at 4.389 ns.
 
 A tree of a branch for each region, described below, reached 3.896 ns
 routed and extracted (run R33j), but only with nodes of four clkinv_16
@@ -993,10 +1002,11 @@ nets then ran into them and left 795 to 2,686 router violations (run R33).
 So some spare pins are covered by other nets, as in releases 1.1 to 1.3,
 and an ECO must move those wires to reach them.
 
-The plan was taken to the layouts of runs R33, R36 (release 1.4) and R38
-(release 1.5). R38 holds 343 groups and 2,371 cells, 25,836 um2, and its
-reach misses the plan at seven registers (R36: 344 groups, 2,342 cells,
-25,652 um2, every register within reach).
+The plan was taken to the layouts of runs R33, R36 (release 1.4), R38
+(release 1.5) and R41 (release 1.6). R41 holds 331 groups and 2,403 cells,
+25,416 um2, and every register lies within reach. R38's reach missed the
+plan at seven registers, up to 113.8 um, since 337 registers moved more than
+100 um after the groups were placed (run R39).
 
 .. list-table::
    :header-rows: 1
@@ -1010,13 +1020,13 @@ reach misses the plan at seven registers (R36: 344 groups, 2,342 cells,
      - -
      - -
    * - Orderer strip
-     - 177 (34 on the grid, 143 for reach)
+     - 163 (44 on the grid, 119 for reach)
      - 11,470
-     - 87.3 um (R36), 108.4 um with 2 registers over 100 um (R38)
+     - 92.5 um
    * - South band
-     - 56 (7 on the grid, 49 for reach)
-     - 1,586
-     - 91.4 um (R36), 113.8 um with 5 registers over 100 um (R38)
+     - 57 (7 on the grid, 50 for reach)
+     - 1,587
+     - 82.7 um
    * - Decoder
      - 1
      - -
