@@ -169,12 +169,19 @@ early: $(BUILD)/place.def
 ci-flow: grt check check_faults early
 
 # The flow on through routing and the ECO rounds for every landing. The
-# router must leave no violation, sign-off's layout checks and slack must pass
-# or stand in signoff/pending, and the last netlist must be proved equal to
-# the RTL.
-CI_CHECKS := placement,macros,grid,routing,slack
+# router must leave no violation in the route stage, in each ECO round and
+# in each antenna or tap balance step that routed, sign-off's layout checks
+# and slack must pass or stand in signoff/pending, and the last netlist must
+# be proved equal to the RTL.
+CI_CHECKS  := placement,macros,grid,routing,slack
+ROUTED_LOGS = $(BUILD)/route.log $(foreach round,$(ECO_ROUNDS),$(BUILD)/eco/$(firstword $(subst :, ,$(round))).log)
+MAYBE_LOGS  = $(BUILD)/rebalance/antennas.log $(BUILD)/rebalance.log $(BUILD)/eco/antennas.log
 ci-route: $(BUILD)/final/balaton_evr.def equiv
-	@for log in $(BUILD)/route.log $(BUILD)/eco/*.log; do \
+	@for log in $(ROUTED_LOGS) $(MAYBE_LOGS); do \
+	  if ! grep -q "Number of violations" $$log; then \
+	    case " $(MAYBE_LOGS) " in *" $$log "*) continue ;; esac; \
+	    echo "FAIL no detailed route in $$log"; exit 1; \
+	  fi; \
 	  grep "Number of violations" $$log | tail -1 | grep -q "= 0\.$$" \
 	    || { echo "FAIL router violations in $$log"; exit 1; }; \
 	done
