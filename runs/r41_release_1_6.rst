@@ -148,6 +148,15 @@ but the mutant check cannot run that testbench: built by the mutant builds'
 simulator it fails on the good RTL as well (1,080 of 1,080 changes wrong),
 which was not run down. It stays a listed survivor.
 
+CI (``bash .ci/run``) passed in 28.2 minutes (1,693 s) with an empty HOME
+on a clean clone of f158ca5, alone on the machine: the test command with the
+reset and mode change testbenches, the layout flow with its early sign-off
+and floorplan check, no router violation in any stage that routed, slack 66
+of 66 and the final netlist proved equal to the RTL. A first CI run on
+058ddfa failed in ci-route, whose check wanted a routed line in the log of
+the antenna step after the ECO rounds, which had nothing to route; f158ca5
+mends the check.
+
 The mode change test
 --------------------
 
