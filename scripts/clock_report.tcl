@@ -7,6 +7,10 @@ set mode $::env(MODE)
 set skew_limit 0.6
 set insertion_limits [dict create clk_evt 4.5 clk_rx 4.0]
 
+# While the plan's 4.0 ns target for clk_evt is missed, its insertion delay at
+# ss is held to the figure listed for that miss, release 1.4's
+set held_insertion 4.355
+
 # Layout, parasitics and the mode's constraints
 read_liberty $::env(LIB_[string toupper $corner])
 read_liberty $::env(SRAM_LIB)
@@ -59,5 +63,13 @@ foreach {clock controller} {clk_evt u_clkctl_evt clk_rx u_clkctl_rx} {
   }
   puts [format "%s clock_report %s %s %s: insertion delay %.3f ns (limit %.1f)" \
     $verdict $corner $mode $clock $latest $limit]
+  if {$clock eq "clk_evt" && $corner eq "slow"} {
+    set verdict [expr {$latest <= $held_insertion ? "PASS" : "MISS"}]
+    if {$verdict eq "MISS"} {
+      set failed 1
+    }
+    puts [format "%s clock_report %s %s %s: insertion delay %.3f ns held to %.3f ns, the figure listed for the missed 4.0 ns target" \
+      $verdict $corner $mode $clock $latest $held_insertion]
+  }
 }
 exit $failed
