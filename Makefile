@@ -54,9 +54,11 @@ $(BUILD)/place.hash:     $(BUILD)/floorplan.def
 $(BUILD)/grt.hash:       $(BUILD)/place.def
 $(BUILD)/cts_trunk.hash: $(BUILD)/place.def
 
+# The build folder's own name is left out of the list, so that a copy of a
+# build folder reruns only what changed.
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(HASHED) > $@.new
+	@set -o pipefail; sha256sum $(HASHED) | sed 's|  $(BUILD)/|  BUILD/|' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 # Synthesis
