@@ -22,7 +22,9 @@ LAYOUT_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) BACKEND_SDC=$(abspath $(BACKEND_SDC)
 # since it drives the tap's large inverter. The local trees' leaves aim at
 # 0.20 ns of slew at the registers at ss: 0.25 ns gave up to 0.154 ns at tt,
 # over the 150 ps that sign-off's clock check allows (run R35d), and 0.20 ns
-# gave 0.130 ns (R35h).
+# gave 0.130 ns (R35h). A tap of more than 1,200 sinks is split, since taps
+# of 600 to 1,300 sinks had local trees of 0.38 to 0.52 ns and taps of 1,800
+# and more 0.71 to 0.87 ns (R41).
 CTS_SETTINGS = \
   PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
@@ -37,6 +39,7 @@ CTS_SETTINGS = \
   CTS_TAP_DELAY_CELL=sky130_fd_sc_hd__clkbuf_4 \
   CTS_TAP_DELAY=0.34 \
   CTS_TAP_TOLERANCE=0.05 \
+  CTS_TAP_SINKS=1200 \
   CTS_LEAF_SLEW=0.20 \
   CTS_SCAN_DELAY_CELL=sky130_fd_sc_hd__clkdlybuf4s50_1 \
   CTS_SCAN_DELAY=0.8 \

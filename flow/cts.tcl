@@ -428,6 +428,66 @@ foreach sink $sinks x $xs y $ys {
 }
 $root_net setSigType CLOCK
 
+# Dense taps split
+# Sinks crowd where the slices' registers stand, so the nearest-tap rule gave
+# taps of 1,800 to 3,700 sinks beside taps of a few. The tree builder's first
+# level below such a tap is one net of ten buffers over some 500 by 300 um,
+# which the tap drives at 0.39 ns of slew, and its local tree took 0.71 to
+# 0.87 ns at ss, where taps of 600 to 1,300 sinks took 0.38 to 0.52 ns (run
+# R41). A tap of more than CTS_TAP_SINKS sinks is split by halving its sinks
+# across the longer side of their box until each share is within the limit,
+# and each share gets a tap inverter of its own beside the first, fed from
+# the same trunk net, so that every tap still lies behind the same stages.
+# Taps at the centres of their shares made the trunk net to them so long and
+# so loaded that the last trunk stage and the taps lost what the local trees
+# won (run R42b).
+proc sink_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc share_sinks {points shares} {
+  if {$shares <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set low [expr {$shares / 2}]
+  set cut [expr {round(double([llength $sorted]) * $low / $shares)}]
+  return [concat [share_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+                 [share_sinks [lrange $sorted $cut end] [expr {$shares - $low}]]]
+}
+set limit $::env(CTS_TAP_SINKS)
+set split_taps {}
+foreach tap $taps {
+  lassign $tap net tap_x tap_y
+  set loads [loads_of $net]
+  set shares [expr {int(ceil(double([llength $loads]) / $limit))}]
+  if {$shares <= 1} {
+    continue
+  }
+  set points [lmap load $loads {concat [list $load] [sink_point $load]}]
+  set groups [share_sinks $points $shares]
+  set tap_inst [[$net getFirstOutput] getInst]
+  set tap_name [string range [plain_name $tap_inst] [string length clk_evt_trunk_] end]
+  set feed [[$tap_inst findITerm A] getNet]
+  lassign [$tap_inst getLocation] tap_x tap_y
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set share_net [trunk_buffer ${tap_name}_$index $tap_x $tap_y $feed]
+    foreach point [lindex $groups $index] {
+      set sink [lindex $point 0]
+      $sink disconnect
+      $sink connect $share_net
+    }
+    lappend split_taps [list $share_net $tap_x $tap_y]
+  }
+  puts [format "Clock tree: %s split into %d taps of %s sinks" [plain_name $tap_inst] [llength $groups] \
+    [join [lmap group $groups {llength $group}] ", "]]
+}
+set taps [concat $taps $split_taps]
+
 # Taps that got no sink go, with the buffers that fed only them
 set removed 0
 set tap_nets {}
