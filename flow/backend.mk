@@ -78,9 +78,10 @@ ANTENNA_ENV = $(LAYOUT_ENV) TIE_PADDING_TCL=flow/tie_padding.tcl FILL_CELLS="$(F
 
 # clk_evt taps balanced again on the routed layout, in functional mode at the
 # slow corner. A tap is left alone within this much of the latest tap that
-# carries no delay cell, keeps its registers within a skew of 0.5 ns of
-# that tap, 0.1 ns inside the limit for sign-off's own extraction, and keeps
-# 0.1 ns of setup slack into them.
+# carries no delay cell unless the paths that it launches keep less than
+# 0.1 ns of setup slack, keeps its registers within a skew of 0.5 ns of that
+# tap, 0.1 ns inside the limit for sign-off's own extraction, and keeps 0.1 ns
+# of setup slack into them.
 REBALANCE_SETTINGS = \
   REBALANCE_TOLERANCE=0.02 \
   REBALANCE_SKEW=0.5 \

@@ -108,6 +108,22 @@ proc endpoint_slack {pins} {
   return $worst
 }
 
+# Worst setup slack of the paths that the registers and SRAMs behind a tap's
+# clock pins launch
+proc launch_slack {pins} {
+  set worst 1e30
+  foreach clock_pin $pins {
+    set cell [get_cells -of_objects $clock_pin]
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 proc report_taps {label} {
   global domain_earliest
   set floor -1e30
@@ -135,15 +151,19 @@ set lowest [expr {min($domain_earliest, $floor + $tolerance - $skew_budget)}]
 # The tree stage balances the taps on placement estimates, and routing makes
 # the delay cells slower than estimated, so a tap brought up to the others
 # can come out latest (run R38). A tap whose latest register is later than
-# those of the taps without delay cells loses cells from its tap end, but
-# never so many that its earliest register comes more than REBALANCE_SKEW
-# before them, or before the domain's earliest where that is earlier still,
-# and never so many that setup into its registers keeps less than
+# those of the taps without delay cells loses cells from its tap end, and so
+# does a tap whose registers launch paths with less than
+# REBALANCE_SETUP_MARGIN of setup slack, since a padded tap can come out so
+# late that a path across the die from it fails by more than the ECO rounds
+# win back (run R42d: -0.147 ns from the orderer's cut register in the
+# north-west to its rank registers in the south band). A tap never loses so
+# many that its earliest register comes more than REBALANCE_SKEW before the
+# latest tap without delay cells, or before the domain's earliest where that
+# is earlier still, nor so many that setup into its registers keeps less than
 # REBALANCE_SETUP_MARGIN, since an earlier capture clock takes from it and
-# the ECO rounds could not win it back (run R39e). Taking out the cell nearest
-# the tap
-# leaves the next one to drive the tap's large inverter, so the tap gains
-# about what that next cell gave while it drove a delay cell.
+# the ECO rounds could not win it back (run R39e). Taking out the cell
+# nearest the tap leaves the next one to drive the tap's large inverter, so
+# the tap gains about what that next cell gave while it drove a delay cell.
 # The last cell of a chain gives its whole delay less what the trunk driver
 # loses on the tap's larger input.
 remove_fillers
@@ -155,8 +175,9 @@ foreach tap [taps] {
   set late [latest $pins]
   set early [earliest $pins]
   set slack [endpoint_slack $pins]
+  set launch [launch_slack $pins]
   set taken 0
-  while {$taken < [llength $chain] && $late > $floor + $tolerance} {
+  while {$taken < [llength $chain] && ($late > $floor + $tolerance || $launch < $setup_margin)} {
     set cell [lindex $chain $taken]
     if {$taken + 1 < [llength $chain]} {
       set next [tree_plain_name [lindex $chain [expr {$taken + 1}]]]
@@ -171,6 +192,7 @@ foreach tap [taps] {
     set late [expr {$late - $gain}]
     set early [expr {$early - $gain}]
     set slack [expr {$slack - $gain}]
+    set launch [expr {$launch + $gain}]
     incr taken
   }
   if {$taken == 0} {
@@ -199,8 +221,8 @@ foreach tap [taps] {
     $input setDoNotTouch 1
   }
   lappend changed_nets $input
-  puts [format "Rebalance: %s latest %.3f ns, %d of %d delay cells out, about %.3f ns expected, setup slack about %.3f ns" \
-    $name [latest $pins] $taken [llength $chain] $late $slack]
+  puts [format "Rebalance: %s latest %.3f ns, %d of %d delay cells out, about %.3f ns expected, setup slack about %.3f ns in, %.3f ns out" \
+    $name [latest $pins] $taken [llength $chain] $late $slack $launch]
 }
 
 foreach net $changed_nets {
