@@ -102,10 +102,14 @@ REBALANCE_SETTINGS = \
 # broke the slew limit at the slow corner, which it does not see (run R19).
 # The hold rounds still put hold buffers at the end of long wires from weak
 # drivers, up to 1.01 ns of slew at ss (runs R39b and R39c), so a last round
-# at the slow corner mends slew and load alone.
+# at the slow corner mends slew and load alone. A second setup round starts
+# again from the first one's extraction: one round left slice 5's read
+# register to last_offset path at -0.028 ns, the next took it to +0.065 ns
+# (run R42g).
 FILL_CELLS := $(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))
-ECO_ROUNDS := setup:slow:$(BACKEND_SDC):setup:0.25 hold:fast:$(BACKEND_SDC):hold:0.05 \
-              capture:fast:constraints/capture.sdc:hold:0.10 limits:slow:$(BACKEND_SDC):limits:0
+ECO_ROUNDS := setup:slow:$(BACKEND_SDC):setup:0.25 resetup:slow:$(BACKEND_SDC):setup:0.25 \
+              hold:fast:$(BACKEND_SDC):hold:0.05 capture:fast:constraints/capture.sdc:hold:0.10 \
+              limits:slow:$(BACKEND_SDC):limits:0
 ECO_SETTINGS = \
   TIE_PADDING_TCL=flow/tie_padding.tcl \
   ECO_MAX_SLEW=0.435 \
