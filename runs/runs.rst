@@ -424,6 +424,28 @@ markers.
      - 6.80 mm2
      - SIGNOFF PASS, 30 checks; clk_evt insertion 4.444 ns, skew
        0.455 ns; power 338.5 mW; release 1.6
+   * - R42
+     - Tap split, rebalance and ECO trials on release 1.6's sources
+     - +0.037 ns (R42g, sign-off)
+     - 0 ns
+     - +0.105 ns (ff)
+     - 0 after detailed route
+     - 0 router
+     - 6.80 mm2
+     - Release 1.6 rebuilt, 4.444 ns (R42a); dense taps split beside the
+       first, 4.233 ns but setup -0.147 ns (R42d); delay cells out of taps
+       that launch setup misses (R42f); a second setup round (R42g,
+       4.234 ns)
+   * - R43
+     - make signoff, release 1.7
+     - +0.037 ns (ss)
+     - 0 ns
+     - +0.105 ns (ff)
+     - 0 after detailed route
+     - 0 router, 0 deck
+     - 6.80 mm2
+     - SIGNOFF PASS, 30 checks; clk_evt insertion 4.234 ns, skew
+       0.427 ns; power 338.4 mW; release 1.7
 
 runs/signoff.csv held the main figures of the sign-off run on R26, as
 ``signoff run --record`` wrote them, in place of R20's, and those of the
@@ -431,6 +453,6 @@ ECO's sign-off run (name balaton_evr-eco1) from R30b, which R31 wrote again
 unchanged. Sign-off's record check compares every later whole run with it.
 R34 wrote its own figures in its clone, which were not taken in, since R34
 is not a release. Release 1.4's balaton_evr rows held R36's figures, release
-1.5's R38's, and from release 1.6 they hold R41's, as its ``make signoff
-SIGNOFF_ARGS=--record`` wrote them. R40 wrote its figures in its own clone,
+1.5's R38's, release 1.6's R41's, and from release 1.7 they hold R43's, as
+its ``make signoff SIGNOFF_ARGS=--record`` wrote them. R40 wrote its figures in its own clone,
 which were not taken in, since it failed.

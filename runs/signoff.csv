@@ -12,20 +12,20 @@ balaton_evr,bench_steady_end_ns,855077
 balaton_evr,bench_steady_start_ns,854204
 balaton_evr,bench_trigger_latency_cycles,4
 balaton_evr,bench_trigger_latency_spread_cycles,0
-balaton_evr,cell_area_um2,1.56814e+06
+balaton_evr,cell_area_um2,1.57108e+06
 balaton_evr,core_area_um2,6.7456e+06
 balaton_evr,die_area_um2,6.80296e+06
 balaton_evr,excepted_endpoints,124631
 balaton_evr,exceptions,25
-balaton_evr,hold_slack_ns,0.115207
+balaton_evr,hold_slack_ns,0.104989
 balaton_evr,max_delays_ns,9.09
 balaton_evr,multicycles,3
 balaton_evr,period_ns,9.09
-balaton_evr,power_mw,338.491
-balaton_evr,setup_slack_ns,0.122679
+balaton_evr,power_mw,338.369
+balaton_evr,setup_slack_ns,0.037102
 balaton_evr,synth_cells,78391
 balaton_evr,timed_endpoints,234241
-balaton_evr,wire_length_um,7.53012e+06
+balaton_evr,wire_length_um,7.52834e+06
 balaton_evr-eco1,bench_cut_burst_cut_dropped,26
 balaton_evr-eco1,bench_cut_burst_cut_expected,171
 balaton_evr-eco1,bench_cut_burst_cut_logged,145
