@@ -6,7 +6,7 @@ eleven SRAMs inside. It needs the three functional clocks, their resets, the
 permits, the fiber words, the ring and the test pins described in
 *BALATON-EVR interface*. This page says what the chip around it must provide
 and what the hand-off views hold. The clock, scan and at-speed figures come
-from run R41, the build of release 1.6; a figure that names another run was
+from run R43, the build of release 1.7; a figure that names another run was
 measured there and not again.
 
 Clocks
@@ -34,43 +34,43 @@ late are the arrival without and with the block's 5% derate.
      - Skew
    * - clk_evt
      - slow
-     - 3.859 / 4.265 ns
-     - 4.444 ns
-     - 0.455 ns
+     - 3.672 / 4.059 ns
+     - 4.234 ns
+     - 0.427 ns
    * - clk_evt
      - typical
-     - 2.190 / 2.420 ns
-     - 2.530 ns
-     - 0.270 ns
+     - 2.083 / 2.302 ns
+     - 2.410 ns
+     - 0.252 ns
    * - clk_evt
      - fast
-     - 1.486 / 1.642 ns
-     - 1.706 ns
-     - 0.176 ns
+     - 1.414 / 1.563 ns
+     - 1.639 ns
+     - 0.173 ns
    * - clk_rx
      - slow
-     - 1.271 / 1.405 ns
-     - 1.420 ns
-     - 0.015 ns
+     - 1.266 / 1.400 ns
+     - 1.415 ns
+     - 0.016 ns
    * - clk_rx
      - typical
-     - 0.690 / 0.763 ns
-     - 0.775 ns
+     - 0.688 / 0.761 ns
+     - 0.774 ns
      - 0.013 ns
    * - clk_rx
      - fast
-     - 0.460 / 0.509 ns
-     - 0.523 ns
+     - 0.459 / 0.508 ns
+     - 0.521 ns
      - 0.014 ns
    * - clk_ring
      - slow, typical, fast
-     - 1.055 / 1.166, 0.573 / 0.634, 0.385 / 0.426 ns
+     - 1.057 / 1.168, 0.574 / 0.634, 0.386 / 0.426 ns
      -
      -
    * - scan_clk (shift)
      - slow, typical, fast
-     - 5.174 / 5.719, 2.929 / 3.237, 1.967 / 2.175 ns
-     - 5.906, 3.350, 2.241 ns
+     - 4.955 / 5.476, 2.807 / 3.102, 1.889 / 2.087 ns
+     - 5.654, 3.211, 2.166 ns
      -
 
 The mean arrivals are those of the SDC files in the views, which list the
@@ -220,7 +220,7 @@ selected fast controller synchronizes the fall, waits 8 of its own cycles
 and passes exactly two pulses 9.09 ns apart. The at-speed results in the
 views give an example for each fast domain: on the final netlist at the slow
 corner, the clk_rx launch pulse came 98.5 ns after scan_en fell and the
-clk_evt one 110.6 ns after (run R41).
+clk_evt one 110.6 ns after (run R43).
 
 The register file's slice readback is timed over two cycles (see
 *BALATON-EVR specification*, section Register file readback timing), so an
@@ -232,14 +232,14 @@ clk_evt at-speed patterns.
 Spare cells
 -----------
 
-Release 1.6's layout holds 2,403 spare cells (25,416 um2, 1.6% of the
+Release 1.7's layout holds 2,403 spare cells (25,416 um2, 1.6% of the
 standard-cell area) for metal-only changes, in 331 groups over the
 channel band, the orderer strip, the south band and the decoder. A group is
 a tie cell and two inv_2, two buf_2, two nand2_2, two nor2_2, a mux2_2 and
 an a21oi_2. Every group of the orderer strip and the south band also holds
 two sdfrtp_1 scan flops, and some groups there hold only the tie cell and
 the two flops, so that every register of those regions lies within 100 um
-of a free one (at most 92.5 um, u_orderer.u_fired_queue.entry[3020]). The
+of a free one (at most 93.9 um, u_orderer.u_fired_queue.entry[3020]). The
 channel band and the decoder have four dfrtp_1 reset flops, and every
 region has one sdlclkp_1 clock gate. The flops and clock gates hang on the
 root of their domain's clock tree. Inputs are tied to the group's tie cell
@@ -253,6 +253,18 @@ uses such a pin must route the covering net again. ``make own-checks``
 counts them and names the first ones (build/flow/checks/spare_reach.log). Releases 1.1
 to 1.3 hold 2,319 spare cells (14,335 um2) in 209 groups, and release 1.3
 used 21 gates of the south band's groups.
+
+Release 1.7
+-----------
+
+Release 1.7 is a new base-layer layout, built whole from the sources of
+commit 2a2c770 (run R43). Its RTL is release 1.6's; the clk_evt tree's
+dense taps are split, so the clock arrivals above are new. The outline, the
+PLL corner, the supply straps and the edge and layer of each pin are those
+of release 1.6, and every view must again be taken anew and as a set.
+clk_evt's largest insertion delay at ss is 4.234 ns, against 4.444 ns in
+release 1.6, and its late mean arrival is 4.059 ns, against 4.265 ns.
+u_regfile.permit_down is still flop 1,547 of chain 2.
 
 Release 1.6
 -----------

@@ -784,20 +784,31 @@ Release 1.4 was to aim at 4.0 ns, routed and extracted at ss, so that
    * - Left for a clock-gate level, to the limit
      - 0.5 ns
 
-Release 1.4 does not reach it. It keeps release 1.1's H-tree
-(``flow/cts.tcl``) with two changes (*R35 Slew limits on the final routes,
-and a clk_evt spine along the channels*). The spine from the root to the
-centre of the sinks follows the channels, on the staircase with the fewest
-bends that crosses no macro and keeps 30 um off their edges: north beside
-the root to the channel above the log SRAMs, west to the column channel,
-north to the row channel and west to the centre. Release 1.1's spine ran as
-an L across the east log SRAM and an SRAM of the first row, and the router
-led it round them in 2,135 um for 984 um between its pins. And the tree
-builder's leaves aim at 0.20 ns of slew at the registers at ss, in place of
-the 0.163 ns it takes from the libraries, at which a leaf drove 14 to 19
-registers and a tap of 191 registers needed three levels; 0.25 ns gave
-faster trees, but edges over sign-off's 150 ps at tt. The path to the
-latest register then splits as follows (routed and extracted at ss):
+No release reaches it yet. The tree (``flow/cts.tcl``) is release 1.1's
+H-tree with three changes. The spine from the root to the centre of the
+sinks follows the channels, on the staircase with the fewest bends that
+crosses no macro and keeps 30 um off their edges: north beside the root to
+the channel above the log SRAMs, west to the column channel, north to the
+row channel and west to the centre. Release 1.1's spine ran as an L across
+the east log SRAM and an SRAM of the first row, and the router led it round
+them in 2,135 um for 984 um between its pins (*R35 Slew limits on the final
+routes, and a clk_evt spine along the channels*). The tree builder's leaves
+aim at 0.20 ns of slew at the registers at ss, in place of the 0.163 ns it
+takes from the libraries, at which a leaf drove 14 to 19 registers and a
+tap of 191 registers needed three levels; 0.25 ns gave faster trees, but
+edges over sign-off's 150 ps at tt. And from release 1.7 a tap of more than
+1,200 sinks is split (*R42 Dense clk_evt taps split, setup kept across the die*): its sinks are halved
+across the longer side of their box until each share is within the limit,
+and each share gets a clkinv_16 of its own beside the tap, fed from the same
+trunk net, so that every register still lies behind the same trunk stages.
+The nearest-tap rule had given taps of 1,800 to 3,700 sinks beside taps of a
+few, and the largest taps' local trees took 0.71 to 0.87 ns, where taps of
+600 to 1,300 sinks took 0.38 to 0.52 ns; the tree stage pads every other tap
+up to the latest, so the largest taps set the whole domain. Nine taps became
+twenty-one. Taps at the centres of their shares made the trunk net to them
+long and loaded, and lost at the trunk stage what the local trees won. The
+path to the latest register then splits as follows (routed and extracted at
+ss):
 
 .. list-table::
    :header-rows: 1
@@ -806,57 +817,64 @@ latest register then splits as follows (routed and extracted at ss):
      - Budget of the plan
      - R26 (release 1.1)
      - R36 (release 1.4)
-     - R38 (release 1.5)
      - R41 (release 1.6)
+     - R43 (release 1.7)
    * - Controller, from the pin to the OR's output
      - 0.9 ns
      - 0.775 ns
      - 0.823 ns
-     - 0.835 ns
      - 0.771 ns
+     - 0.796 ns
    * - Trunk: root, spine, six H-tree levels and the tap
      - 2.1 ns
      - 2.553 ns
      - 2.509 ns
-     - 2.574 ns
      - 2.714 ns
+     - 2.622 ns
    * - Balancing delay ahead of the tap
      - with the local tree
      - 0.344 ns
      - 0.341 ns
-     - 0.803 ns
      - 0.339 ns
+     - 0.355 ns
    * - Local tree below the tap
      - 0.8 ns, and 0.2 ns for balancing and routing
      - 0.734 ns
      - 0.682 ns
-     - 0.373 ns
      - 0.620 ns
+     - 0.461 ns
    * - Insertion
      - 4.0 ns
      - 4.406 ns
      - 4.355 ns
-     - 4.585 ns
      - 4.444 ns
+     - 4.234 ns
 
 The rest of the gap lies in the trunk. The spine's three stages take about
 1.2 ns to the centre of the sinks, and the H-tree's lower levels end in runs
 of 10 to 200 um where the channels squeeze its nodes together, each still a
 stage of 0.1 to 0.2 ns. The 4.0 ns target stands open in signoff/pending.
+While it is missed, the own clock report holds the insertion at ss to
+release 1.4's 4.355 ns, the figure given for that miss.
 
 The tree stage pads early taps with delay cells against placement
 estimates, and routing makes those cells slower, so a padded tap can come
 out latest (4.585 ns in R38). A stage between routing and the ECO rounds
 (``flow/clock_rebalance.tcl``) therefore measures every tap on the routed
 layout, extracted with sign-off's slow rules, in functional mode. A tap
-whose latest register comes more than 0.02 ns after the latest tap without
-delay cells loses delay cells from its tap end, as long as its earliest
-register stays within 0.5 ns of that tap and setup into its registers keeps
-0.1 ns, since an earlier capture clock takes from it. The changed nets are
-routed again before the ECO rounds. In release 1.6 (R41) the latest
-register, a port 1 read register of slice 6, arrives at 4.444 ns behind a
-tap that keeps its one delay cell for setup, and the latest tap without
-delay cells at 4.389 ns.
+loses delay cells from its tap end where its latest register comes more
+than 0.02 ns after the latest tap without delay cells, and where the paths
+that its registers launch keep less than 0.1 ns of setup slack, since a
+padded tap can come out so late that a path across the die from it fails
+by more than the ECO rounds win back (R42d: the orderer's cut register in
+the north-west to its rank registers in the south band). It loses them
+only as long as its earliest register stays within 0.5 ns of the latest
+tap without delay cells and setup into its registers keeps 0.1 ns, since an
+earlier capture clock takes from it. The changed nets are routed again
+before the ECO rounds. In release 1.7 (R43) the latest register, a register
+of the orderer's cut queue, arrives at 4.234 ns behind one of the split taps
+and its one delay cell, and the latest register behind a tap without delay
+cells at 4.233 ns.
 
 A tree of a branch for each region, described below, reached 3.896 ns
 routed and extracted (run R33j), but only with nodes of four clkinv_16
@@ -1003,8 +1021,8 @@ So some spare pins are covered by other nets, as in releases 1.1 to 1.3,
 and an ECO must move those wires to reach them.
 
 The plan was taken to the layouts of runs R33, R36 (release 1.4), R38
-(release 1.5) and R41 (release 1.6). R41 holds 331 groups and 2,403 cells,
-25,416 um2, and every register lies within reach. R38's reach missed the
+(release 1.5), R41 (release 1.6) and R43 (release 1.7). R43 holds 331
+groups and 2,403 cells, 25,416 um2, and every register lies within reach. R38's reach missed the
 plan at seven registers, up to 113.8 um, since 337 registers moved more than
 100 um after the groups were placed (run R39).
 
@@ -1022,11 +1040,11 @@ plan at seven registers, up to 113.8 um, since 337 registers moved more than
    * - Orderer strip
      - 163 (44 on the grid, 119 for reach)
      - 11,470
-     - 92.5 um
+     - 93.9 um
    * - South band
      - 57 (7 on the grid, 50 for reach)
      - 1,587
-     - 82.7 um
+     - 81.1 um
    * - Decoder
      - 1
      - -
