@@ -121,6 +121,16 @@ among it. The at-speed pattern launches clk_rx 10.84 and clk_evt 12.17 fast
 cycles after scan_en falls, and u_regfile.permit_down is flop 1,547 of
 chain 2, as in release 1.6.
 
+CI
+--
+
+CI (``bash .ci/run``) passed in 29.4 minutes (about 1,760 s) with an empty
+HOME on a clean clone of 5baf28d, alone on the machine: the test command
+with the reset and mode change testbenches, the layout flow with its early
+sign-off and floorplan check, no router violation in any stage that routed
+(the second setup round among them), slack 66 of 66 and the final netlist
+proved equal to the RTL.
+
 Release run
 -----------
 
