@@ -212,6 +212,14 @@ patch = "tests/faults/ack_data_reset.patch"
 command = "make -f tests/bench.mk access_race"
 says = "BENCH FAIL"
 
+# The refusal pulse in front of ACCESS_ERR without its reset: a refusal in the
+# clk_evt cycle before evt_rst_n is counted after the reset. The access race
+# testbench reads ACCESS_ERR after every reset of its ring read sweep.
+[[fault]]
+patch = "tests/faults/access_refused_reset.patch"
+command = "make -f tests/bench.mk access_race"
+says = "BENCH FAIL"
+
 [[fault]]
 patch = "tests/faults/slice_port_reset.patch"
 command = "make -f tests/bench.mk reset_skew"

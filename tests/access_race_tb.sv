@@ -1,4 +1,4 @@
-// DISARM against a start event, and evt_rst_n across a ring read
+// DISARM against a start event, evt_rst_n across a ring read, and ACCESS_ERR after it
 
 `timescale 1ns / 1ps
 
@@ -238,12 +238,15 @@ module access_race_tb;
   // evt_rst_n for 16 clk_evt edges from now, released in the middle of a cycle
   localparam int EVT_RESET_CYCLES = 16;
 
+  realtime evt_rise_time;
+
   task automatic pulse_evt_reset();
     evt_rst_n <= 1'b0;
     repeat (EVT_RESET_CYCLES)
       @(posedge clk_evt);
     @(negedge clk_evt);
-    evt_rst_n <= 1'b1;
+    evt_rst_n     <= 1'b1;
+    evt_rise_time  = $realtime;
   endtask
 
   // Reads ID until the ring node takes an access again. The refusals while the node
@@ -466,16 +469,27 @@ module access_race_tb;
   // evt_rst_n across a ring read
   // evt_rst_n falls 'offset' after the clk_ring edge that samples the request's first
   // byte. Either outcome is right: the error bit with data 0, or the register's value.
+  // A read that the register file refuses (an address that is not listed) has only the
+  // first. Once the node takes accesses again, ACCESS_ERR reads 0: evt_rst_n clears
+  // every refusal counted before it, also one refused in the cycle before the reset,
+  // and the node's own refusals while clk_evt is in reset are not counted. The one
+  // exception is a refused read whose last byte comes after evt_rst_n rose and which the
+  // node passes on (answered later than the node's own refusal, 2 clk_ring cycles): the
+  // register file refuses it after the reset, and it counts once.
   int      reset_reads;
   int      reset_reads_taken;
   int      reset_reads_refused;
   int      reset_reads_wrong;
+  int      reset_reads_counted;
+  int      reset_reads_after;
   realtime first_wrong;
   realtime last_wrong;
 
   task automatic reset_read(realtime offset, logic [15:0] address, logic [31:0] expected,
-                            string name);
+                            bit refused_only, string name);
     logic [31:0] value;
+    logic [31:0] access_errors;
+    logic [31:0] expected_errors;
     bit          refused;
     bit          responded;
     realtime     first_byte;
@@ -506,19 +520,40 @@ module access_race_tb;
       end
     end else begin
       reset_reads_taken++;
-      if (value != expected) begin
+      if (refused_only) begin
+        reset_reads_wrong++;
+        report_error($sformatf("%s read with evt_rst_n at %.1f ns answered 0x%08h without the error bit",
+                               name, offset, value));
+      end else if (value != expected) begin
         reset_reads_wrong++;
         report_error($sformatf("%s read with evt_rst_n at %.1f ns answered 0x%08h, expected 0x%08h",
                                name, offset, value, expected));
       end
+    end
+    expected_errors = 0;
+    if (refused_only && request_edges.size() >= 8 && response_edges.size() > 0 &&
+        request_edges[7] > evt_rise_time &&
+        response_edges[0] - request_edges[7] > 4.5 * ring_period)
+      expected_errors = 1;
+    wait_alive();
+    read_reg(ADDR_ACCESS_ERR, access_errors);
+    if (expected_errors != 0)
+      reset_reads_after++;
+    if (access_errors != expected_errors) begin
+      reset_reads_counted++;
+      reset_reads_wrong++;
+      report_error($sformatf("%s read with evt_rst_n at %.1f ns: ACCESS_ERR %0d after the reset, expected %0d",
+                             name, offset, access_errors, expected_errors));
     end
     if (reset_reads_wrong != wrong_before) begin
       if (first_wrong < 0)
         first_wrong = offset;
       last_wrong = offset;
     end
-    wait_alive();
   endtask
+
+  // Not a listed register: the register file refuses every access to it
+  localparam logic [15:0] ADDR_UNLISTED = 16'h000F;
 
   // The sweep runs to one clk_ring cycle past the last response byte of an undisturbed read
   localparam realtime RESET_STEP = 4.5;
@@ -540,14 +575,25 @@ module access_race_tb;
     end
     sweep_end = response_edges[7] - first_byte + ring_period;
 
+    // Without a reset the refused read counts once
+    begin_access();
+    ring.access(0, ADDR_UNLISTED, '0, value, refused, responded);
+    if (!responded || !refused || value != 0)
+      report_error("undisturbed read of an unlisted address is not refused with data 0");
+    read_reg(ADDR_ACCESS_ERR, value);
+    check_value("ACCESS_ERR after one refused read", value, 1);
+
     offset = $urandom_range(0, 449) / 100.0;
     while (offset <= sweep_end) begin
-      reset_read(offset, ADDR_ID, ID_VALUE, "ID");
-      reset_read(offset, entry, entry_value, "ENTRY");
+      reset_read(offset, ADDR_ID, ID_VALUE, 0, "ID");
+      reset_read(offset, entry, entry_value, 0, "ENTRY");
+      reset_read(offset, ADDR_UNLISTED, '0, 1, "unlisted");
       offset += RESET_STEP;
     end
     $display("%0d reads with evt_rst_n from 0 to %.1f ns after the first byte: %0d taken, %0d refused, %0d wrong",
              reset_reads, sweep_end, reset_reads_taken, reset_reads_refused, reset_reads_wrong);
+    $display("%0d unlisted reads refused by the register file after the reset; ACCESS_ERR wrong after %0d reads",
+             reset_reads_after, reset_reads_counted);
     if (reset_reads_wrong != 0)
       $display("wrong answers with evt_rst_n from %.1f to %.1f ns", first_wrong, last_wrong);
     if (reset_reads_taken == 0 || reset_reads_refused == 0)
@@ -585,6 +631,9 @@ module access_race_tb;
     reset_reads_taken   = 0;
     reset_reads_refused = 0;
     reset_reads_wrong   = 0;
+    reset_reads_counted = 0;
+    reset_reads_after   = 0;
+    evt_rise_time       = 0.0;
     first_wrong         = -1.0;
     last_wrong          = -1.0;
     ring_delay          = 0.0;
