@@ -446,6 +446,16 @@ markers.
      - 6.80 mm2
      - SIGNOFF PASS, 30 checks; clk_evt insertion 4.234 ns, skew
        0.427 ns; power 338.4 mW; release 1.7
+   * - R44
+     - make signoff, c19e9ba (release 1.7 with the ACCESS_ERR reset test)
+     - +0.037 ns (ss)
+     - 0 ns
+     - +0.105 ns (ff)
+     - 0 after detailed route
+     - 0 router, 0 deck
+     - 6.80 mm2
+     - SIGNOFF PASS, 31 checks, faults 15 of 15, record 29 of 29 against
+       R43; figures as R43's
 
 runs/signoff.csv held the main figures of the sign-off run on R26, as
 ``signoff run --record`` wrote them, in place of R20's, and those of the
@@ -454,5 +464,6 @@ unchanged. Sign-off's record check compares every later whole run with it.
 R34 wrote its own figures in its clone, which were not taken in, since R34
 is not a release. Release 1.4's balaton_evr rows held R36's figures, release
 1.5's R38's, release 1.6's R41's, and from release 1.7 they hold R43's, as
-its ``make signoff SIGNOFF_ARGS=--record`` wrote them. R40 wrote its figures in its own clone,
+its ``make signoff SIGNOFF_ARGS=--record`` wrote them. R44 ran without
+``--record`` and its record check compared it with them. R40 wrote its figures in its own clone,
 which were not taken in, since it failed.
