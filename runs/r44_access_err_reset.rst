@@ -70,6 +70,11 @@ clock network 65.7 mW (power rests on the SRAM's typical-only view and is
 an estimate). The own checks gave R43's lines, and ``make signoff`` exited
 1 on the spare pins alone (285 of 7,886 covered).
 
+CI (``bash .ci/run``, empty HOME) passed in 41.4 minutes on a clean clone
+of e63f838, which adds this record and README text to c19e9ba. The
+machine ran slower than R43's: R44 took 79.1 minutes for the layout that
+R43 made in 54.8, and sign-off's DRC check 2,807 s against R43's 1,927 s.
+
 Found beside it and not mended
 ------------------------------
 
